@@ -277,18 +277,28 @@ over two 512x32 macros: bank ``r[9]``, address ``r[8:0]``.
 The time base ``now`` is a 13-bit tick counter, advanced once every ``TICK_DIVIDER + 1`` core
 cycles. Time differences are taken modulo 8192 and read as ``d(a, b) = (a - b) mod 8192``.
 
-For a header with rule ``r`` at time ``now``:
+For a header with rule ``r`` at time ``now``, a missed deadline is counted first. When
+``deadline != 0`` and ``d(now, last) >= deadline``, the header sets
+``misses = min(misses + 1, 31)``, ``last = now`` and ``armed = 0``, and ``DEADLINE_MISSES``
+counts one and raises ``IRQ_STATUS`` bit 0, exactly as for a miss found by the sweeper (below).
+Steps 1 to 5 then run on the updated state:
 
 1. ``dest = config.dest`` with the bit of the header's own CAN channel cleared (a message never
    goes back to the channel it came from).
-2. If ``dest`` is empty: drop, ``DROP_RULE``. State unchanged.
+2. If ``dest`` is empty: drop, ``DROP_RULE``. State otherwise unchanged.
 3. If ``armed`` and ``min_cycle != 0`` and ``d(now, last) < min_cycle``: drop, ``DROP_EARLY``.
-   State unchanged.
+   State otherwise unchanged.
 4. If ``interval != 0`` and ``d(tat, now) < 4096`` and ``d(tat, now) > burst * interval``: drop,
-   ``DROP_RATE``. State unchanged.
+   ``DROP_RATE``. State otherwise unchanged.
 5. Otherwise forward to ``dest``. ``last = now``, ``armed = 1`` when ``min_cycle != 0``,
    ``tat = max(tat, now) + interval`` when ``interval != 0`` (``max`` taken as ``tat`` when
    ``d(tat, now) < 4096``, else ``now``).
+
+A header that finds a miss can therefore not be dropped as early, since the miss has cleared
+``armed``, and when it is dropped in step 2 or 4 the counted miss is still written back. For
+example, with ``deadline = 10``, ``min_cycle = 20`` and ``last = 100``, a header at ``now = 112``
+counts one miss and is checked as the first arrival of a disarmed rule. If it is forwarded, the
+state holds ``last = 112``, ``armed = 1`` and the new miss count.
 
 The sweeper visits rule ``sweep`` (counting 0 to 1023 and round) in each cycle where the
 arbiter grants nothing. It reads both words and writes the state back with:
@@ -298,6 +308,10 @@ arbiter grants nothing. It reads both words and writes the state back with:
 - when ``deadline != 0`` and ``d(now, last) >= deadline``: ``misses = min(misses + 1, 31)``,
   ``last = now``, ``armed = 0``, and ``DEADLINE_MISSES`` counts one and raises ``IRQ_STATUS``
   bit 0.
+
+Headers and the sweeper never count one expiry twice, because whichever counts it sets
+``last = now``. Under a load that leaves no idle cycle, a missed deadline is counted by the next
+header of its rule, so it is flagged late but not lost.
 
 A pass of the sweeper takes 1,024 idle cycles (about 14 us), far shorter than a tick. Under a
 load that leaves no idle cycle for longer than 4,096 ticks, an armed rule can read as early; the

@@ -2,7 +2,7 @@
 // The solver picks one rule to watch, and the bank stand-ins keep only that rule's words. We
 // feed the supervisor any lookup stream and any table requests, replay every update of the
 // watched rule on our own copy of its state in grant order, and compare the decisions, the
-// sweeper's misses, the state access responses and the stored state word with that copy.
+// deadline misses, the state access responses and the stored state word with that copy.
 module supervisor_harness
   import gfw_pkg::*;
 (
@@ -274,6 +274,15 @@ module supervisor_harness
 
     case (s3_entry.visit)
       VISIT_LOOKUP: begin
+        // a miss found on arrival is counted before the checks
+        if (deadline != 0 && since_last >= 13'(deadline)) begin
+          misses = (misses == 5'd31) ? misses : misses + 5'd1;
+          last = now;
+          armed = 1'b0;
+          since_last = '0;
+          reference_missed = 1'b1;
+          next_state = {armed, misses, tat, last};
+        end
         if (dest == '0)
           reference_reason = REASON_RULE;
         else if (armed && min_cycle != 0 && since_last < 13'(min_cycle))
@@ -437,8 +446,8 @@ module supervisor_harness
       assert (cnt_inc[CNT_DROP_RATE] == {3'd0, dec_valid && dec_reason == REASON_RATE});
       assert (cnt_inc[CNT_DROP_NO_SLOT] == {3'd0, dec_valid && dec_reason == REASON_NO_SLOT});
 
-      // sweeper misses
-      if (expected.visit != VISIT_SWEEP)
+      // deadline misses, from the sweeper and from headers
+      if (expected.visit != VISIT_SWEEP && expected.visit != VISIT_LOOKUP)
         assert (cnt_inc[CNT_DEADLINE_MISSES] == 4'd0);
       else if (expected_watched)
         assert (cnt_inc[CNT_DEADLINE_MISSES] == {3'd0, expected_missed});

@@ -361,6 +361,8 @@ module gfw_supervisor
   logic [12:0]      tat_from_tat;
   logic [12:0]      tat_from_now;
   logic             missed;
+  logic [4:0]       misses_counted;
+  logic [31:0]      counted_state;
   logic [31:0]      header_state;
   logic [31:0]      sweep_state;
   reason_t          reason;
@@ -379,7 +381,12 @@ module gfw_supervisor
                    + 7'({interval & {4{burst[1]}}, 1'b0})
                    + 7'({interval & {4{burst[2]}}, 2'b0});
 
-  assign early = armed && min_cycle != 8'd0 && below_min_cycle;
+  // A header counts a miss found on arrival before its checks, as the sweeper would, so that a
+  // load with no idle cycle loses none. The miss disarms the rule, hence early is masked by it.
+  assign missed = deadline != 8'd0 && !below_deadline;
+  assign misses_counted = (misses == 5'd31) ? misses : misses + 5'd1;
+
+  assign early = armed && !missed && min_cycle != 8'd0 && below_min_cycle;
   assign rate = interval != 4'd0 && future && ahead > 13'(allowance);
   assign forward = dest != '0 && !early && !rate;
 
@@ -388,9 +395,19 @@ module gfw_supervisor
   assign tat_from_tat = tat + 13'(interval);
   assign tat_from_now = time_now + 13'(interval);
 
+  // miss counted
+  always_comb begin
+    counted_state = state_in;
+    if (missed) begin
+      counted_state[12:0] = time_now;
+      counted_state[30:26] = misses_counted;
+      counted_state[31] = 1'b0;
+    end
+  end
+
   // header update
   always_comb begin
-    header_state = state_in;
+    header_state = counted_state;
     if (forward) begin
       header_state[12:0] = time_now;
       if (interval != 4'd0)
@@ -401,19 +418,12 @@ module gfw_supervisor
   end
 
   // sweeper update
-  assign missed = deadline != 8'd0 && !below_deadline;
-
   always_comb begin
-    sweep_state = state_in;
-    if (!below_min_cycle || missed)
+    sweep_state = counted_state;
+    if (!below_min_cycle)
       sweep_state[31] = 1'b0;
     if (interval != 4'd0 && !future)
       sweep_state[25:13] = time_now;
-    if (missed) begin
-      sweep_state[12:0] = time_now;
-      if (misses != 5'd31)
-        sweep_state[30:26] = misses + 5'd1;
-    end
   end
 
   assign s3_writes = s3_lookup || s3_sweep || s3_state_write;
@@ -460,7 +470,7 @@ module gfw_supervisor
       deadline_miss <= 1'b0;
     end else begin
       dec_valid <= s3_decides;
-      deadline_miss <= s3_sweep && missed;
+      deadline_miss <= (s3_sweep || s3_lookup) && missed;
     end
   end
 
