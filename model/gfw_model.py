@@ -428,25 +428,34 @@ def state_fields(word):
 # Supervision
 
 def supervise(config, state, source, now):
-    """Decision for one header: (reason, destinations, new state)."""
-    dest, min_cycle, _, burst, interval = config_fields(config)
+    """Decision for one header: (reason, destinations, new state, miss counted)."""
+    dest, min_cycle, deadline, burst, interval = config_fields(config)
     last, tat, misses, armed = state_fields(state)
+
+    # a miss found on arrival is counted as the sweeper would, and stays in every outcome
+    missed = bool(deadline) and time_diff(now, last) >= deadline
+    if missed:
+        misses = min(misses + 1, 31)
+        last = now
+        armed = 0
+        state = state_word(last, tat, misses, armed)
+
     if source < CAN_CHANNELS:
         dest &= ~(1 << source)
     if dest == 0:
-        return DROP_RULE, 0, state
+        return DROP_RULE, 0, state, missed
     if armed and min_cycle and time_diff(now, last) < min_cycle:
-        return DROP_EARLY, 0, state
+        return DROP_EARLY, 0, state, missed
     ahead = time_diff(tat, now)
     if interval and ahead < HALF_TIME and ahead > burst * interval:
-        return DROP_RATE, 0, state
+        return DROP_RATE, 0, state, missed
     last = now
     if min_cycle:
         armed = 1
     if interval:
         base = tat if ahead < HALF_TIME else now
         tat = (base + interval) % TIME_MOD
-    return FORWARDED, dest, state_word(last, tat, misses, armed)
+    return FORWARDED, dest, state_word(last, tat, misses, armed), missed
 
 
 def sweep(config, state, now):
@@ -600,10 +609,13 @@ class Gateway:
         if rule is None:
             self.counters[DROP_NO_RULE] += 1
             return DROP_NO_RULE, None, 0
-        reason, dest, state = supervise(self.tables.config[rule], self.tables.state[rule],
-                                        message.source, now)
+        reason, dest, state, missed = supervise(self.tables.config[rule],
+                                                self.tables.state[rule], message.source, now)
         self.tables.state[rule] = state
         self.counters[reason] += 1
+        if missed:
+            self.counters[DEADLINE_MISSES] += 1
+            self.irq_status |= 1
         return reason, rule, dest
 
     def receive(self, message, now, hold=None):

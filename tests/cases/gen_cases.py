@@ -679,6 +679,104 @@ def case_formats():
 
 # supervision
 
+def expiry_under_load(s, t, gw, tick):
+    """Deadlines that expire while a flood leaves the sweeper no idle cycle."""
+    rule_late, rule_rate, rule_cycle, rule_echo = 300, 301, 700, 701
+    switch = 1 << 8
+    ident = {}
+    for rule in (rule_late, rule_rate, rule_cycle, rule_echo):
+        ident[rule] = 0x10000 + rule
+        s.write(*t.add_entry(0, ident[rule], rule))
+    for rule in ident:
+        assert t.lookup(can_message(0, ident[rule])) == rule
+    flood = can_message(0, 0x1555555)
+    assert t.lookup(flood) is None
+
+    # Six channels of zero-length headers that hit no rule keep a grant in every cycle, so
+    # the sweeper is held off from the first write below to the last read.
+    flood_count = 1800
+    flood_channels = range(6)
+    start_tick = 25
+    s.sync_tick(start_tick, tick)
+    s.save(1, gm.counter_address(gm.RX_MESSAGES))
+    for channel in flood_channels:
+        s.can_repeat(channel, gm.can_stream_words(flood), flood_count)
+        for _ in range(flood_count):
+            gw.decide(replace(flood, source=channel), start_tick)
+
+    # The rules start with last = now, written while the flood runs.
+    now = start_tick + 1
+    s.wait_tick(now, 300)
+    s.diff(1, gm.counter_address(gm.RX_MESSAGES), 1, flood_count - 1)
+    configs = {
+        rule_late: gm.config_word(switch, deadline=2),
+        rule_rate: gm.config_word(switch, deadline=2, burst=0, interval=8),
+        rule_cycle: gm.config_word(switch, min_cycle=6, deadline=2),
+        rule_echo: gm.config_word(1 << 7, deadline=2),
+    }
+    for rule, word in configs.items():
+        t.config[rule] = word
+        t.state[rule] = gm.state_word(last=now)
+        s.write(gm.config_address(rule), t.config[rule])
+        s.write(gm.state_address(rule), t.state[rule])
+    serial = [0x100]
+
+    def send(channel, rule, now):
+        serial[0] += 1
+        message = can_message(channel, ident[rule], serial[0].to_bytes(2, "little"))
+        reason, got_rule, dest = gw.receive(message, now)
+        s.can_send(channel, gm.can_stream_words(message), packets_for(message, got_rule, dest))
+        return reason
+
+    def read_state(rule):
+        s.read(gm.state_address(rule), t.state[rule])
+
+    # Headers back-to-back inside the deadline, then one of each rule after it has expired.
+    # The late header forwards, the rate header is dropped for its rate, the cycle header
+    # finds its rule disarmed by the miss and forwards, and the echo header has no
+    # destination left. Each counts its miss.
+    now += 1
+    s.wait_tick(now, tick // 2)
+    for _ in range(3):
+        assert send(7, rule_late, now) == gm.FORWARDED
+    for rule in (rule_rate, rule_cycle, rule_echo):
+        assert send(6, rule, now) == gm.FORWARDED
+    now += 1
+    s.wait_tick(now, tick // 2)
+    assert send(7, rule_late, now) == gm.FORWARDED
+    misses = gw.counters[gm.DEADLINE_MISSES]
+    now += 2
+    s.wait_tick(now, tick // 2)
+    assert send(6, rule_rate, now) == gm.DROP_RATE
+    assert send(6, rule_cycle, now) == gm.FORWARDED
+    assert send(7, rule_echo, now) == gm.DROP_RULE
+    s.wait(200)
+    for rule in (rule_rate, rule_cycle, rule_echo):
+        read_state(rule)
+    now += 1
+    s.wait_tick(now, tick // 2)
+    assert send(7, rule_late, now) == gm.FORWARDED
+    s.wait(200)
+    read_state(rule_late)
+    assert gw.counters[gm.DEADLINE_MISSES] == misses + 4
+    s.counter(gm.DEADLINE_MISSES, gw.counters[gm.DEADLINE_MISSES])
+    s.read(gm.REG_IRQ_STATUS, 1, 1)
+    s.irq(1)
+
+    # Retired before the flood ends, so the sweeper counts nothing more on them.
+    for rule in configs:
+        t.config[rule] = 0
+        s.write(gm.config_address(rule), 0)
+    s.diff(1, gm.counter_address(gm.RX_MESSAGES), 1, flood_count - 1)
+    s.wait_idle(100)
+    s.check()
+    s.counters(gw.counters, [gm.FORWARDED, gm.DROP_EARLY, gm.DROP_RATE, gm.DROP_RULE,
+                             gm.DROP_NO_RULE, gm.DEADLINE_MISSES])
+    s.write(gm.REG_IRQ_STATUS, 1)
+    s.read(gm.REG_IRQ_STATUS, 0, 1)
+    s.irq(0)
+
+
 def case_supervision():
     s = Script("supervision", watchdog_us=1200, seed=37)
     tick = 1100
@@ -785,6 +883,7 @@ def case_supervision():
     s.write(gm.REG_IRQ_STATUS, 1)
     s.read(gm.REG_IRQ_STATUS, 0, 1)
     s.irq(0)
+    expiry_under_load(s, t, gw, tick)
     s.wait(50)
     s.save(0, gm.counter_address(gm.DEADLINE_MISSES))
     s.write(gm.REG_TICK_DIVIDER, 0)
