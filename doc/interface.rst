@@ -278,7 +278,7 @@ that same cycle are counted after it.
      - frames cut by a full crossing FIFO or a full hold list
    * - 26
      - ``DEADLINE_MISSES``
-     - misses counted by the sweeper
+     - deadline misses, counted by the sweeper or by the next header of the rule
    * - 27
      - ``SWITCH_SENT``
      - packets sent on the switch stream
