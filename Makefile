@@ -30,7 +30,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all macro-views synth floorplan place route-trial cts route final views check-floorplan picture \
+.PHONY: all macro-views synth floorplan place route-trial cts global-route route final views check-floorplan picture \
         xcheck proof scan-check clock-tree-check own-checks ci ci-flow signoff clean
 
 all: final
@@ -53,8 +53,11 @@ route-trial: place
 cts: place
 	$(call run_stage,$(BUILD)/4_cts.odb,$(BUILD)/3_place.odb flow/cts.tcl $(CONFIG) $(SDC),$(OPENROAD) flow/cts.tcl,$(BUILD)/4_cts.log)
 
-route: cts
-	$(call run_stage,$(BUILD)/5_route.odb,$(BUILD)/4_cts.odb flow/route.tcl $(CONFIG) $(SDC),$(OPENROAD) flow/route.tcl,$(BUILD)/5_route.log)
+global-route: cts
+	$(call run_stage,$(BUILD)/5_1_grt.odb,$(BUILD)/4_cts.odb flow/global_route.tcl $(CONFIG) $(SDC),$(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.log)
+
+route: global-route
+	$(call run_stage,$(BUILD)/5_route.odb,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(CONFIG),$(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.log)
 
 KIT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
             $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef

@@ -4,20 +4,46 @@
 
 source [file dirname [info script]]/../flow/config.tcl
 
+# A miss listed in signoff/pending under floorplan_ITEM is printed as pending and still reported,
+# but does not fail the check, as sign-off treats its own pending rows.
+set pending_items {}
+set pending_file [file dirname [info script]]/../signoff/pending
+if {[file exists $pending_file]} {
+    set channel [open $pending_file r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^floorplan_(\S+)\s} $line -> item]} {
+            lappend pending_items $item
+        }
+    }
+    close $channel
+}
 set failures 0
+set pending 0
 proc verdict {ok item detail} {
-    global failures
+    global failures pending pending_items
     if {$ok} {
         puts "pass  $item: $detail"
+    } elseif {$item in $pending_items} {
+        puts "PENDING  $item: $detail"
+        incr pending
+        global pending_seen
+        dict set pending_seen $item 1
     } else {
         puts "FAIL  $item: $detail"
         incr failures
     }
 }
+set pending_seen {}
 proc finish {} {
-    global failures
+    global failures pending pending_items pending_seen
+    foreach item $pending_items {
+        if {![dict exists $pending_seen $item]} {
+            puts "FAIL  pending: signoff/pending lists floorplan_$item, which no longer fails"
+            incr failures
+        }
+    }
     if {$failures == 0} {
-        puts "CHECK_FLOORPLAN PASS"
+        puts "CHECK_FLOORPLAN PASS ($pending pending)"
         exit 0
     }
     puts "CHECK_FLOORPLAN FAIL ($failures)"

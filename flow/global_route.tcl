@@ -1,4 +1,4 @@
-# Routing on met1 to met4, with antenna repair between global and detailed routing
+# Global route on met1 to met4, timing repair on its parasitics, antenna repair
 source [file dirname [info script]]/config.tcl
 set_thread_count $threads
 
@@ -16,11 +16,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build_dir/5_route_congestion.rpt
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# A route with some overflow goes on to the detailed router, which reports what it cannot clear.
+global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion -congestion_iterations 15 -verbose
 estimate_parasitics -global_routing
 
 # Repair on global-route parasitics, rerouting only what the repair touched
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -30,10 +33,8 @@ global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# Fill and detailed route
-filler_placement {sky130_fd_sc_hd__fill_*}
-global_connect
-detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter 64
-check_antennas
+write_db $build_dir/5_1_grt.odb
 
-write_db $build_dir/5_route.odb
+source [file dirname [info script]]/report.tcl
+estimate_parasitics -global_routing
+report_stage grt

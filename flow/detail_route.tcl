@@ -1,0 +1,18 @@
+# Filler cells, then detailed route on met1 to met4
+source [file dirname [info script]]/config.tcl
+set_thread_count $threads
+
+read_views
+read_db $build_dir/5_1_grt.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Fill
+# Decap and fill go in before the router, which then sees their met1 shapes.
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build_dir/5_2_route_antenna.rpt
+
+write_db $build_dir/5_route.odb
