@@ -82,7 +82,8 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {[$core dx] * [$core dy] / $dbu / $dbu - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-set target [expr {100.0 * $target_utilization}]
+# The specification's target, whatever the flow sized the core for
+set target 44.0
 verdict [expr {abs($utilization - $target) <= 4.0}] utilization \
     [format "%.1f%% of the macro-free core (%.0f of %.0f um2), target %.0f%% +/- 4" $utilization $cell_area $free_area $target]
 set aspect [expr {double([$core dx]) / [$core dy]}]
