@@ -31,7 +31,7 @@ define run_stage
 endef
 
 .PHONY: all macro-views synth floorplan place route-trial cts global-route route final views check-floorplan picture \
-        xcheck proof scan-check clock-tree-check own-checks ci ci-flow signoff clean
+        xcheck proof scan-check clock-tree-check own-checks power-sources ci ci-flow signoff clean
 
 all: final
 
@@ -107,7 +107,11 @@ clock-tree-check: final
 
 own-checks: xcheck proof scan-check clock-tree-check check-floorplan
 
-signoff: final views
+# Supply feed points for IR drop, regenerated from the final layout (committed, see the file's header)
+power-sources: final
+	SOURCES_DB=$(BUILD)/6_final.odb SOURCES_OUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+
+signoff: final views power-sources
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) own-checks
 

@@ -12,7 +12,9 @@ filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+# The iterations are capped so that a congested design still ends with a database and its
+# violation report in about an hour.
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $build_dir/5_2_route_antenna.rpt
 
 write_db $build_dir/5_route.odb

@@ -1,5 +1,5 @@
 # Sennar-GFW sign-off: the implementation's files, modes, macros and crossings
-include = "signoff/sennar_gfw.limits.toml"
+include = ["signoff/sennar_gfw.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
