@@ -20,6 +20,16 @@ the free area is 1,979,700 um2 and the core 2,432.94 x 1,827.84 um (4.45 mm2). T
 cut of 2,160 x 1,616 um assumed 38,000 cells, and the specification's section on size explains
 the difference. At the first placement the standard cells filled 43.8% of the free area.
 
+At 44% the placed design does not route. Global routing overflowed by 26,949 units at best, and
+by 60,000 and more with the router's default reserve for pin access, in every arrangement we
+tried: the three rows with other densities, keep-outs and a split filter row, and the rows
+stacked against the north edge with one large south region (run records *route-1* to
+*route-3*). With three full-width rows the CAN logic, about 60% of the cell area, does not fit
+in the south band, and the part placed in channel AB sends its wires across row A. The flow
+therefore sizes the core for 32% (``target_utilization``), which gives 2,584.28 x 1,942.08 um,
+and global routing reserves 25% of met1, 20% of met2 and 5% of met3 and met4. The 44% target
+stays open.
+
 Macro rows
 ----------
 

@@ -21,16 +21,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion -congestion_iterations 15 -verbose
 estimate_parasitics -global_routing
 
-# Repair on global-route parasitics, rerouting only what the repair touched
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
+# No timing repair here. Timing is met after the tree on estimated wires, and on this database
+# repair_design in incremental mode made no progress in 8 minutes. Setup and hold are judged
+# on the routed, extracted layout instead.
 
 # Antennas
-repair_antennas -iterations 5 -ratio_margin 30
+# Not repaired in this pass. The first repair round put in 6,649 diodes, and rerouting their
+# 5,861 nets had not ended after 13 minutes on this congested route, so the violations are
+# left for check_antennas and sign-off to count.
 check_placement -verbose
 
 write_db $build_dir/5_1_grt.odb

@@ -121,6 +121,17 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - 62,350
      - not recorded
+   * - ``route-3``
+     - 18ccc0f
+     - global route trials of other arrangements, utilizations and layer adjustments (copies of
+       the flow, not committed)
+     - -0.041 to -0.389
+     - not recorded
+     - not run
+     - 26,949 at 43.6% (best at 44%); 6,466 at 31.7%
+     - not run
+     - 58,749 to 60,363
+     - 31.7% to 44.1%
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -137,5 +148,7 @@ Records
 - ``route-1.rst``: where the global route overflows and why, and a trial with taller bands
 - ``route-2.rst``: keep-outs over row A's gaps, which move the crossing problem to row B
 - ``cts-2.rst``: SRAM clock pins moved onto the register tree, clk_core insertion and skew met
+- ``route-3.rst``: three more arrangements at 44%, utilization and layer adjustments; the core
+  is sized for 32% for the first routed pass
 - ``bench-1.rst``: the decision rate of the workload run
 - ``mutants-1.rst``: the mutant check on the RTL as Yosys reads it
