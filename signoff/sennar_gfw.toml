@@ -63,8 +63,8 @@ reason = "Gray pointers of the gfw_async_fifo instances, each passed through a t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["req_toggle_reg", "rsp_toggle_reg", "irq_level_reg", "u_buffer.g_can[*].u_tx.done_toggle_reg", "u_can_power.answer_busy_reg", "u_can_power.answer_idle_reg", "u_can_power.quiesce_request_reg", "u_eth*.rx_toggle_reg", "u_eth*.u_rx.busy_reg"]
-reason = "Toggles and slow levels, one bit each, passed through a gfw_sync: the AHB request and answer toggles, the interrupt level, the CAN transmit done toggle, the Q-channel handshake and the rx clock monitor's toggle."
+from = ["req_toggle_reg", "rsp_toggle_reg", "irq_level_reg", "u_eth*.stop_toggle_reg", "u_buffer.g_can[*].u_tx.done_toggle_reg", "u_can_power.answer_busy_reg", "u_can_power.answer_idle_reg", "u_can_power.quiesce_request_reg", "u_eth*.rx_toggle_reg", "u_eth*.u_rx.busy_reg"]
+reason = "Toggles and slow levels, one bit each, passed through a gfw_sync: the AHB request and answer toggles, the interrupt level, the Ethernet rx stop toggle, the CAN transmit done toggle, the Q-channel handshake and the rx clock monitor's toggle."
 
 [[crossing]]
 scheme = "qualified"
