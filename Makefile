@@ -31,7 +31,7 @@ define run_stage
 endef
 
 .PHONY: all macro-views synth floorplan place route-trial cts global-route route final views check-floorplan picture \
-        xcheck proof scan-check clock-tree-check own-checks power-sources ci ci-flow signoff clean
+        xcheck proof scan-check clock-tree-check own-checks power-sources picture-routed ci ci-flow signoff clean
 
 all: final
 
@@ -79,6 +79,10 @@ check-floorplan: place
 
 picture: place
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/3_place.def -rd png=$(BUILD)/layout.png \
+		-rd lefs="$(KIT_LEFS) $(abspath $(filter %.lef,$(MACRO_VIEWS)))"
+
+picture-routed: final
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/6_final.def -rd png=$(BUILD)/layout_routed.png \
 		-rd lefs="$(KIT_LEFS) $(abspath $(filter %.lef,$(MACRO_VIEWS)))"
 
 # Integration check on every landing: sources, bench, mutants and coverage, then the flow

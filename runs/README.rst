@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow or of a sign-off check that decided something. The commit is
 the one whose files the run used; runs on a working tree that was later committed name the
 commit that holds those files. Slack is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold,
-with OCV and the specification's uncertainty, on estimated wires before routing. Overflow is
+with OCV and the specification's uncertainty, on estimated wires before routing, except for
+``full-1``, which gives sign-off's figures on the extracted route. Overflow is
 the global router's total. Cells are placed instances without taps; utilization is the cells'
 share of the core area that the macros leave free, measured by ``flow/report.tcl``.
 
@@ -132,6 +133,16 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - 58,749 to 60,363
      - 31.7% to 44.1%
+   * - ``full-1``
+     - 32c7395
+     - placement, clock trees, global and detailed route (two iterations), GDS, whole sign-off
+     - -14.178 (routed, extracted)
+     - 3,867 endpoints fail
+     - -0.293 (ff, func)
+     - 13,400
+     - 30,747 deck markers, 35,292 router markers
+     - 59,167 placed, 63,352 after the trees
+     - 31.7%
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -150,5 +161,6 @@ Records
 - ``cts-2.rst``: SRAM clock pins moved onto the register tree, clk_core insertion and skew met
 - ``route-3.rst``: three more arrangements at 44%, utilization and layer adjustments; the core
   is sized for 32% for the first routed pass
+- ``full-1.rst``: the first full pass to GDS and the whole sign-off run on it
 - ``bench-1.rst``: the decision rate of the workload run
 - ``mutants-1.rst``: the mutant check on the RTL as Yosys reads it
