@@ -78,8 +78,10 @@ RTL and on the synthesized netlist.
 The run took 27 minutes, most of it in the DRC deck (1,643 s). Its verdict was SIGNOFF FAIL,
 because the pending list still held the rows of the placed-only design: every check whose
 row was stale failed on that alone. With the pending list brought up to date and the two
-Ethernet stop toggles listed, the same layout was run again. The figures of
-the first run:
+Ethernet stop toggles listed, the same layout was run again (commit 2236841, 27 minutes):
+SIGNOFF OPEN, 21 checks passed, and rtl, routing, antenna, drc, lvs, slack, clocks and
+electrical open with the same figures. ``runs/signoff.csv`` holds that run's figures. The
+figures of the run:
 
 .. list-table::
    :header-rows: 1
