@@ -38,7 +38,8 @@ gives the failing case, its severity, the fix now in the specification, and the 
      - serious
      - A frame-boundary flag in the rx domain, reset only by ``rst_n``, running through the
        hold. A cut frame is counted once, at the stop.
-     - ``restart`` (stops between frames and with the tail inside the hold)
+     - ``restart`` (stops between frames, with the tail inside the hold, and in pairs one
+       receive clock apart)
    * - DR-4
      - A CAN domain reset in mid-message cut a frame on the bus, and after release a payload word
        was taken as a header and routed.

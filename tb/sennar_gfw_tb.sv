@@ -48,6 +48,7 @@ module sennar_gfw_tb;
   localparam logic [7:0] OP_IRQ = 8'h22;
   localparam logic [7:0] OP_CAN_VALID = 8'h23;
   localparam logic [7:0] OP_WORD_GAP = 8'h24;
+  localparam logic [7:0] OP_RESET_QCHANNEL = 8'h25;
 
   // Clocks
 
@@ -85,13 +86,24 @@ module sennar_gfw_tb;
     end
   end
 
-  // Receive clocks stop at whatever level they have when the PHY loses its link.
+  // Receive clocks stop at whatever level they have when the PHY loses its link. While
+  // stopped, a request gives one whole cycle, with its rising edge 20 ns after the request.
+  logic [1:0] rx_clock_edge = 2'b00;
+  realtime rx_last_rise [2] = '{default: 0.0};
+
   always begin
     if (rx_clock_on[0]) begin
       #20.0;
       rx_clk0 = ~rx_clk0;
+    end else if (rx_clock_edge[0]) begin
+      rx_clock_edge[0] = 1'b0;
+      rx_clk0 = 1'b0;
+      #20.0;
+      rx_clk0 = 1'b1;
+      #20.0;
+      rx_clk0 = 1'b0;
     end else begin
-      wait (rx_clock_on[0]);
+      wait (rx_clock_on[0] || rx_clock_edge[0]);
     end
   end
 
@@ -99,10 +111,23 @@ module sennar_gfw_tb;
     if (rx_clock_on[1]) begin
       #20.0;
       rx_clk1 = ~rx_clk1;
+    end else if (rx_clock_edge[1]) begin
+      rx_clock_edge[1] = 1'b0;
+      rx_clk1 = 1'b0;
+      #20.0;
+      rx_clk1 = 1'b1;
+      #20.0;
+      rx_clk1 = 1'b0;
     end else begin
-      wait (rx_clock_on[1]);
+      wait (rx_clock_on[1] || rx_clock_edge[1]);
     end
   end
+
+  always @(posedge rx_clk0)
+    rx_last_rise[0] = $realtime;
+
+  always @(posedge rx_clk1)
+    rx_last_rise[1] = $realtime;
 
   longint core_cycles = 0;
   always @(posedge clk_core)
@@ -776,11 +801,22 @@ module sennar_gfw_tb;
       @(posedge rx_clk1);
   endtask
 
-  // Stops the receive clock at a random phase after the current edge, and restarts it.
-  task automatic eth_stop(int port, int unsigned stop_ps);
+  // Stops the receive clock at a random phase after the current edge, and restarts it
+  // stop[21:0] ps later. A nonzero stop[31:22] gives the stopped clock one more rising edge,
+  // that many ns after its last one, which splits the stop in two.
+  task automatic eth_stop(int port, logic [31:0] stop);
+    realtime restart_ns;
     #(real'(random_range(0, 39000)) / 1000.0);
     rx_clock_on[port] = 1'b0;
-    #(real'(stop_ps) / 1000.0);
+    restart_ns = $realtime + real'(stop[21:0]) / 1000.0;
+    if (stop[31:22] != 0) begin
+      // the half cycle in flight ends first
+      #20.0;
+      #(rx_last_rise[port] + real'(stop[31:22]) - 20.0 - $realtime);
+      rx_clock_edge[port] = 1'b1;
+      #40.0;
+    end
+    #(restart_ns - $realtime);
     rx_clock_on[port] = 1'b1;
   endtask
 
@@ -791,7 +827,7 @@ module sennar_gfw_tb;
       int gap;
       int stop_after;
       int sent;
-      int unsigned stop_ps;
+      logic [31:0] stop_ps;
       logic user;
       logic [7:0] value;
       eth_edge(p);
@@ -1272,9 +1308,29 @@ module sennar_gfw_tb;
           pc += 5;
         end
 
+        OP_RESET_QCHANNEL: begin
+          // word[8] set: the wake-up exchange (can_qreq_n rising), else a stop request
+          count = 0;
+          while (can_qreq_n == word[8] && count < 20000) begin
+            @(posedge clk_core);
+            count++;
+          end
+          while (can_qreq_n != word[8] && count < 20000) begin
+            @(posedge clk_core);
+            count++;
+          end
+          if (count >= 20000)
+            fail("no Q-channel exchange to place the reset in");
+          core_wait(int'(word[7:0]));
+          #(real'(script[pc + 1]) / 1000.0);
+          apply_reset(script[pc + 2]);
+          pc += 3;
+        end
+
         OP_RESET_ETH: begin
           // The frame queued last must have started, so that the count left by the frame
-          // before it is not read.
+          // before it is not read. With word[23] set, an AHB write of script[pc + 2] to CTRL
+          // takes the place of the reset.
           count = 0;
           while ((eth_head[word[16]] != eth_tail[word[16]]
                   || eth_beats[word[16]] < int'(word[15:0])) && count < 100000) begin
@@ -1284,7 +1340,10 @@ module sennar_gfw_tb;
           if (count >= 100000)
             fail("no Ethernet frame to place the reset in");
           #(real'(script[pc + 1]) / 1000.0);
-          apply_reset(script[pc + 2]);
+          if (word[23])
+            ahb_write(16'h0004, script[pc + 2]);
+          else
+            apply_reset(script[pc + 2]);
           pc += 3;
         end
 

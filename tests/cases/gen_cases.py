@@ -45,6 +45,7 @@ OP_AHB_SUM = 0x21
 OP_IRQ = 0x22
 OP_CAN_VALID = 0x23
 OP_WORD_GAP = 0x24
+OP_RESET_QCHANNEL = 0x25
 
 ALL_SOURCES = 0x3FF
 STANDARD = 1 << 16
@@ -52,6 +53,11 @@ EXTENDED = 1 << 17
 BOTH_FORMATS = STANDARD | EXTENDED
 RESET_MIN_NS = 100
 WORD_GAP_CYCLES = 24
+FIRST_BEAT_SWEEP = 12
+FIRST_BEAT_WHOLE = 6
+RELEASE_SWEEP_START = 56
+RELEASE_SWEEP = 16
+RELEASE_SWEEP_WHOLE = 68
 
 
 class Script:
@@ -165,8 +171,14 @@ class Script:
         self.command(OP_RESET_AHB, (int(write) << 8) | offset, address, data, delay_ps,
                      length_ns)
 
+    def reset_qchannel(self, offset, wake=False, length_ns=RESET_MIN_NS, delay_ps=3000):
+        self.command(OP_RESET_QCHANNEL, (int(wake) << 8) | offset, delay_ps, length_ns)
+
     def reset_eth(self, port, beats, length_ns=RESET_MIN_NS, delay_ps=5000):
         self.command(OP_RESET_ETH, (port << 16) | beats, delay_ps, length_ns)
+
+    def disable_eth(self, port, beats, ctrl, delay_ps=5000):
+        self.command(OP_RESET_ETH, (1 << 23) | (port << 16) | beats, delay_ps, ctrl)
 
     def scramble(self, cycles):
         self.command(OP_SCRAMBLE, cycles)
@@ -1349,19 +1361,37 @@ def case_restart():
                 out += packets_for(m, rule, dest)
             return out
 
-        for _ in range(100):
+        # Two stops close together: the clock gives one more rising edge while the core
+        # declares the first stop, so the core flips its stop toggle twice and the rx domain
+        # may see neither flip. An edge 120 to 133 ns after the last one always falls in the
+        # two core cycles before the flip, 100 ns comes before the core sees the stop (one
+        # stop) and 150 ns after the flip. Each pair is two of the port's 100 stops.
+        close = [(True, 126, "idle"), (False, 126, "idle"), (True, 126, "short"),
+                 (False, 126, "short"), (True, 126, "tail"), (True, 100, "idle"),
+                 (True, 150, "idle"), (False, 150, "short")]
+        plan = [None] * 84 + close
+        rng.shuffle(plan)
+        for directed in plan:
             if rng.random() < 0.2:
                 frame, messages = frame_of(rng.randint(1, 3))
                 s.eth_send(port, frame, packets(messages), gap=12)
             stop_ps = rng.randint(250000, 500000)
-            if rng.random() < 0.5:
+            if directed:
+                cut, edge_ns, after = directed
+                stop_ps = ((edge_ns << 22) | (1000 * (edge_ns + 40) + stop_ps))
+                choice = {"short": 0.0, "tail": 0.4, "idle": 1.0}[after]
+            else:
+                cut = rng.random() < 0.5
+                choice = None
+            if cut:
                 frame, messages = frame_of(rng.randint(1, 3))
                 s.eth_send(port, frame, gap=12, stop_after=rng.randint(8, len(frame) - 1),
                            stop_ps=stop_ps)
                 truncated[port] += 1
             else:
                 s.eth_pause(port, rng.randint(10, 14), stop_ps)
-            choice = rng.random()
+            if choice is None:
+                choice = rng.random()
             if choice < 0.35:
                 frame, messages = frame_of(1, pad=0, brief=True)
                 assert len(frame) <= 46
@@ -1374,6 +1404,9 @@ def case_restart():
                 s.eth_send(port, frame, gap=rng.randint(3, 8))
             else:
                 s.eth_pause(port, 80)
+            if directed:
+                frame, messages = frame_of(rng.randint(1, 3))
+                s.eth_send(port, frame, packets(messages), gap=12)
         for _ in range(2):
             frame, messages = frame_of(2)
             s.eth_send(port, frame, packets(messages), gap=12)
@@ -1401,7 +1434,7 @@ def case_restart():
 # resets
 
 def case_resets():
-    s = Script("resets", watchdog_us=1500, seed=79)
+    s = Script("resets", watchdog_us=3000, seed=79)
     rng = s.rng
     t = gm.Tables()
     catch_all(t, 0, ALL_SOURCES, 5)
@@ -1492,13 +1525,33 @@ def case_resets():
         s.check()
         s.counter(gm.CAN_TX_SENT + 6, 1)
 
-    # rst_n in each cycle of an AHB transfer crossing to the core
-    for offset in range(6):
-        write = offset % 2 == 0
-        address = gm.config_address(900) if offset < 4 else gm.REG_TICK_DIVIDER
-        s.reset_ahb(offset, write, address, 0x0000ABCD, delay_ps=rng.randint(1000, 19000))
-        after_reset(ports=0)
-        s.read(gm.config_address(900), 0)
+    # rst_n in each cycle of an AHB read and write crossing to the core and back (a write
+    # takes up to 9 clk_fab cycles from its address phase)
+    for offset in range(10):
+        for write in (True, False):
+            address = gm.config_address(900) if offset % 3 != 2 else gm.REG_TICK_DIVIDER
+            s.reset_ahb(offset, write, address, 0x0000ABCD, delay_ps=rng.randint(1000, 19000))
+            after_reset(ports=0)
+            s.read(gm.config_address(900), 0)
+
+    # rst_n in each core cycle of a Q-channel exchange, a stop request (answered in 11 to 13
+    # core cycles) and a wake-up. The message queued first wakes the clock, so it may or may
+    # not leave before the reset.
+    for wake in (False, True):
+        for offset in range(14):
+            s.qchannel(1)
+            early = can_message(4, 0x680 + offset, bytes(range(4)), ide=0)
+            s.can_send(4, gm.can_stream_words(early),
+                       packets_for(early, 5, (1 << 8) | (1 << 6), "optional"),
+                       gap=60 if wake else 10)
+            s.reset_qchannel(offset, wake=wake, delay_ps=rng.randint(1000, 12000))
+            s.check(subset=True)
+            s.qchannel(0)
+            after_reset(ports=0)
+            again = can_message(4, 0x690 + offset, bytes(range(3)), ide=0)
+            s.can_send(4, gm.can_stream_words(again), packets_for(again, 5, (1 << 8) | (1 << 6)))
+            s.wait_idle()
+            s.check()
 
     # rst_n while an Ethernet frame crosses; the MAC is not reset and finishes its frame
     s.write(gm.REG_CTRL, 3)
@@ -1554,6 +1607,93 @@ def case_resets():
     s.poll(gm.REG_STATUS, 0b110, 0b110)
     s.counter(gm.ETH_TRUNCATED + 1, 0)
 
+    # Port disables of the shortest length the bus can give (a write of 0 followed at once by
+    # a write of 1), in mid-frame and between frames on each port. A frame cut this way is
+    # counted once, leaves nothing, and the next frame passes whole.
+    cut = [1, 0]
+    for port in (0, 1):
+        other = 0b11 & ~(1 << port)
+        s.eth_send(port, long_frame, gap=2)
+        s.wait(400)
+        s.write(gm.REG_CTRL, other)
+        s.write(gm.REG_CTRL, 0b11)
+        s.poll(gm.REG_STATUS, 0b110, 0b110)
+        s.wait(1000)
+        whole = gm.Message(1, 0, 0, 0x7400 + port, bytes(range(5)), source=8 + port)
+        s.eth_send(port, gm.ethernet_frame(0x22F0, gm.ntscf(gm.acf_can(whole))),
+                   packets_for(whole, 5, (1 << 8) | (1 << 6)), gap=2)
+        s.wait_idle()
+        s.check()
+        cut[port] += 1
+        s.counter(gm.ETH_TRUNCATED + port, cut[port])
+        s.write(gm.REG_CTRL, other)
+        s.write(gm.REG_CTRL, 0b11)
+        s.poll(gm.REG_STATUS, 0b110, 0b110)
+        s.wait(200)
+        s.counter(gm.ETH_TRUNCATED + port, cut[port])
+
+    # A disable in each beat of a word crossing. The write lands a few receive clocks after
+    # the beat it waits for, so the four frames are cut in each lane of a word.
+    for port in (0, 1):
+        other = 0b11 & ~(1 << port)
+        for beats in (9, 10, 11, 12):
+            message = gm.Message(1, 1, 0, 0x7600 + 16 * port + beats, bytes(range(30)),
+                                 source=8 + port)
+            s.eth_send(port, gm.ethernet_frame(0x22F0, gm.ntscf(gm.acf_can(message))), gap=4)
+            s.disable_eth(port, beats, other, delay_ps=rng.randint(1000, 30000))
+            s.write(gm.REG_CTRL, 0b11)
+            s.poll(gm.REG_STATUS, 0b110, 0b110)
+            s.wait_idle()
+            s.check()
+            cut[port] += 1
+            s.counter(gm.ETH_TRUNCATED + port, cut[port])
+
+    # A frame whose first beat comes in each rx cycle around the end of a short disable. The
+    # early ones are lost whole and the later ones pass whole, and the count of those that
+    # pass shows that one of them starts in the first cycle after the port leaves reset (gap
+    # 3 in simulation, gap 6 and later must pass).
+    for port in (0, 1):
+        other = 0b11 & ~(1 << port)
+        s.save(6 + port, gm.counter_address(gm.RX_MESSAGES + 8 + port))
+        for gap in range(FIRST_BEAT_SWEEP):
+            message = gm.Message(1, 0, 0, 0x7500 + 16 * port + gap, bytes(range(6)),
+                                 source=8 + port)
+            late = () if gap >= FIRST_BEAT_WHOLE else ("optional",)
+            s.write(gm.REG_CTRL, other)
+            s.eth_send(port, gm.ethernet_frame(0x22F0, gm.ntscf(gm.acf_can(message))),
+                       packets_for(message, 5, (1 << 8) | (1 << 6), *late), gap=gap)
+            s.write(gm.REG_CTRL, 0b11)
+            s.wait(400)
+        s.wait_idle()
+        s.check()
+        s.diff(6 + port, gm.counter_address(gm.RX_MESSAGES + 8 + port),
+               FIRST_BEAT_SWEEP - FIRST_BEAT_WHOLE + 1, FIRST_BEAT_SWEEP - 1)
+        s.counter(gm.ETH_TRUNCATED + port, cut[port])
+
+    # Stops between frames just long enough to be declared (210 to 230 ns between rising
+    # edges, against the 187 ns within which the core must declare a stop), each followed by
+    # a frame whose first beat comes in one of the receive clocks around the release. As
+    # above, the count of frames that pass shows that one starts in the first cycle after the
+    # port leaves reset (gap 65 in simulation, 68 and later must pass). It also holds the
+    # release to 64 clean toggles within 3, since the first frame to pass must have a gap of
+    # 62 to 67.
+    for port in (0, 1):
+        s.save(8 + port, gm.counter_address(gm.RX_MESSAGES + 8 + port))
+        for gap in range(RELEASE_SWEEP_START, RELEASE_SWEEP_START + RELEASE_SWEEP):
+            message = gm.Message(1, 0, 0, 0x7700 + 32 * port + gap, bytes(range(7)),
+                                 source=8 + port)
+            late = () if gap >= RELEASE_SWEEP_WHOLE else ("optional",)
+            s.eth_pause(port, 4, 190000)
+            s.eth_send(port, gm.ethernet_frame(0x22F0, gm.ntscf(gm.acf_can(message))),
+                       packets_for(message, 5, (1 << 8) | (1 << 6), *late), gap=gap)
+    s.wait_idle()
+    s.check()
+    for port in (0, 1):
+        s.diff(8 + port, gm.counter_address(gm.RX_MESSAGES + 8 + port),
+               RELEASE_SWEEP_START + RELEASE_SWEEP - RELEASE_SWEEP_WHOLE + 1,
+               RELEASE_SWEEP_START + RELEASE_SWEEP - 62)
+        s.counter(gm.ETH_TRUNCATED + port, cut[port])
+
     # Resets together: both ports disabled in mid-frame at once, then rst_n while port 1's
     # clock is stopped and CAN traffic runs.
     for port in (0, 1):
@@ -1562,8 +1702,8 @@ def case_resets():
     s.wait(700)
     s.write(gm.REG_CTRL, 0)
     s.wait(1000)
-    s.counter(gm.ETH_TRUNCATED, 2)
-    s.counter(gm.ETH_TRUNCATED + 1, 1)
+    s.counter(gm.ETH_TRUNCATED, cut[0] + 1)
+    s.counter(gm.ETH_TRUNCATED + 1, cut[1] + 1)
     s.write(gm.REG_CTRL, 0b11)
     s.poll(gm.REG_STATUS, 0b110, 0b110)
     traffic(16, ports=False)
