@@ -432,7 +432,11 @@ frames. It keeps running while the port is held. A beat with ``tlast`` sets it a
 beat clears it. The MAC restarts at a frame boundary after a stop, so every stop that the core
 detects also sets the flag. The core flips a toggle at the stop, which reaches the rx domain
 through a synchronizer and sets the flag at the third rising edge of ``rx_clk`` after the
-restart, even if a beat arrives in that cycle. After release the port discards beats while the
+restart, even if a beat arrives in that cycle. A further stop is declared only after the core has
+seen at least two toggles since the last one, so that at least one ``rx_clk`` edge has sampled
+the flipped toggle. Two stops one receive edge apart would otherwise flip it back before the rx
+domain saw it, and the flag would stay clear. While the port is held, such a short burst of
+edges changes nothing else, since the release needs 64 clean toggles. After release the port discards beats while the
 flag is clear, up to and including the next ``tlast``, and counts nothing for them.
 
 A frame that starts after the release is therefore received whole when the MAC sent nothing

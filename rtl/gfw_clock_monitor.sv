@@ -48,10 +48,13 @@ module gfw_clock_monitor (
   assign running = toggles == 7'(CLEAN_TOGGLES);
 
   // A gap clears the clean-run count and only a change ends it, so the first cycle of each gap
-  // is the only one that finds toggles counted.
+  // is the only one that finds toggles counted. A stop needs two changes since the last one,
+  // so that at least one rx edge has sampled the previous stop toggle flip. With one change, a
+  // second stop could flip the toggle back before the rx domain saw it, and the restart that
+  // sets the frame-boundary flag was lost.
   logic stop;
 
-  assign stop = gap && (toggles != 7'd0);
+  assign stop = gap && (toggles >= 7'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
