@@ -43,6 +43,11 @@ read_slang --threads $threads --compat vcs --keep-hierarchy --top $top {*}$inclu
 hierarchy -check -top $top
 chformal -remove
 
+# Registers without a reset keep their encoding
+# A recoded state register needs a reset state to map its codes to the RTL's. Without one, its
+# start state has no partner in the RTL, and nothing that it feeds can be proved equal.
+setattr -set fsm_encoding {"none"} {t:$dff} {t:$dffe} %u {%co:+[Q]} w:* %i
+
 # Generic gates, instance by instance
 # The hierarchy is kept up to generic gates, so that the report gives the size of every instance.
 # Constants across instance ports are still removed by the gate-level passes after flattening.
