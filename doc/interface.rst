@@ -129,7 +129,8 @@ Ports
      - scan chain outputs (low until the chains are stitched)
 
 Every output is driven by a flop and every input lands on a flop. No path runs from an input
-port to an output port.
+port to an output port. While ``rst_n`` is low, ``ahb_hreadyout`` and ``can_qactive`` are high
+and every other output is low.
 
 AHB-Lite
 --------
@@ -181,7 +182,7 @@ Registers
    * - 0x008
      - ``STATUS``
      - RO
-     -
+     - 0x8
      - bit 0 ``init_done``, bit 1 port 0 up, bit 2 port 1 up (enabled and not held), bit 3 CAN
        clock stopped (Q-channel in its stopped state)
    * - 0x00C
@@ -203,7 +204,7 @@ Registers
    * - 0x018
      - ``TIME``
      - RO
-     -
+     - 0x0
      - bits 12:0, the time base ``now``
    * - 0x01C
      - ``UDP_PORT``
@@ -229,7 +230,7 @@ Counters
 
 Each counter is 32 bits at ``0x100 + 4i``, counts in ``clk_core``, wraps, and is cleared by any
 write. A read returns the count at the ``clk_core`` cycle in which the request arrives; events in
-that same cycle are counted after it.
+that same cycle are counted after it. A read never clears a counter.
 
 .. list-table::
    :header-rows: 1
@@ -300,17 +301,114 @@ Where requests meet
      - Outcome
    * - AHB write to a filter or configuration word that a lookup reads at the same edge
      - the lookup sees the new word
+   * - ``WAY_MASK`` or ``WAY_SOURCES`` write and a header in the filter
+     - A header granted in the two core cycles before the write takes effect takes its bank
+       index from the old mask and its tag, source and format check from the new values. Later
+       headers use the new values throughout.
+   * - ``UDP_PORT`` write during a frame
+     - The frame uses the value in force when its UDP destination port is parsed.
+   * - ``TICK_DIVIDER`` write while the time base counts
+     - The new value applies to the tick in progress. If the core cycles counted since the last
+       tick already reach it, ``TIME`` advances in the next core cycle.
    * - AHB state access and a header of the same rule
      - ordered by grant; the access sees every earlier update and is seen by every later one
    * - AHB state write and the sweeper
      - ordered by grant like headers
+   * - two updates of one rule in consecutive pipeline slots (headers, sweeper visits, AHB state
+       writes)
+     - Each sees the result of the one before, as if they were applied one at a time in grant
+       order. An AHB state read returns the state after every earlier update, sweeper visits
+       included.
+   * - headers of several sources and an AHB state access in one cycle
+     - One is granted a cycle: Ethernet port 0, then port 1, then the state access, then the CAN
+       channels in round robin from the channel after the last one granted. A CAN header that
+       needs a slot while none is free is passed over.
+   * - the last free payload slot wanted by two headers
+     - The header granted first takes it. A CAN header then waits for a slot, and an Ethernet
+       header is granted as a discard and counted in ``DROP_NO_SLOT``.
    * - two sources' payload words for one bank in one cycle
      - one is written, the other waits; the order is free
+   * - payload reads of several transmitters on one bank, or slot returns of several copies, in
+       one cycle
+     - One of each is served a cycle and the others wait. The order is free.
+   * - decisions whose payloads are complete in the same cycle
+     - They leave the release stage one a cycle in decision order. A message whose payload is
+       still arriving is passed by later ones from other sources, and the messages of one source
+       keep their order. Messages released from a hold list take the cycles in which nothing
+       else is ready, and at least one every 32 cycles, the two ports in turn. A port whose hold
+       list is full while a message waits for it goes first, port 0 before port 1.
    * - a copy for a full CAN queue
      - the lower key stays; equal keys keep the older entry
+   * - a copy for a CAN queue that is full in the cycle the copy is placed, while the
+       transmitter takes the head in that cycle or the next
+     - The copy is handled as one for a full queue, even though the take frees a place. It
+       evicts the last entry when its key is lower and is dropped otherwise, and either drop is
+       counted in ``DROP_QUEUE``. The take is never displaced: a copy with a key below the head
+       becomes the next head.
+   * - a copy for a full CAN queue while two copies evicted from that queue still hold their
+       slots
+     - The release stage waits until one of those slots is returned. Nothing is dropped for it.
    * - a copy beyond the caps
      - dropped and counted; the other copies of the message go on
+   * - copies of one message for several CAN queues that need more shared places than are free
+     - The lower-numbered channels get the places, and the other copies are dropped and counted
+       in ``DROP_CAP``. A shared place given back in the same cycle is free only from the next
+       cycle.
    * - counter event and counter clear in one cycle
      - the clear wins
+   * - several events of one counter in one cycle
+     - All are counted. A message whose copies are dropped on three channels adds 3 to
+       ``DROP_CAP``.
    * - ``IRQ_STATUS`` set and write-one-to-clear of the same bit in one cycle
      - the bit stays set
+   * - write that clears the last enabled ``IRQ_STATUS`` bit, and ``ahb_irq``
+     - ``ahb_irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` one ``clk_core`` cycle and three to four
+       ``clk_fab`` cycles late, so it can stay high for one ``clk_fab`` cycle after the transfer
+       ends.
+   * - ``CTRL.eth_enable[p]`` cleared while port ``p`` receives a frame
+     - The port is held from the next core cycle for at least 4 core cycles, and
+       ``STATUS`` shows it down. The frame is counted once in ``ETH_TRUNCATED[p]``, whether or
+       not it carries messages, and sets ``IRQ_STATUS`` bit ``1 + p``. Its held messages are
+       discarded, and beats during the hold are lost. Once the enable is set again, the port is
+       released as soon as the clock monitor finds its clock running (64 clean toggles, which a
+       clock that never stopped already has). Beats up to and including the frame's ``tlast``
+       are then discarded, unless that ``tlast`` came during the hold.
+   * - a stop or a port disable and the end of a frame
+     - The frame is counted once. It is truncated if the port has not finished unpacking it when
+       the hold begins, even when its ``tlast`` has already arrived. Otherwise it keeps the
+       outcome of its own end (good, bad frame or overrun).
+   * - an Ethernet word that meets a full crossing FIFO, or the error word of a frame cut before
+       it
+     - Its frame is cut at that word and counted in ``ETH_OVERRUN[p]``.
+   * - two stops of one receive clock close together
+     - A stop is declared only when, since the previous gap of 8 core cycles, the core has seen
+       at least two changes of the port's toggle (two receive clock edges). A shorter burst of
+       edges while the port is held changes nothing: the port stays held, nothing more is
+       counted, and the release still needs 64 clean toggles.
+   * - Q-channel request (``can_qreq_n`` falls) and CAN work
+     - The core judges the CAN work in the cycle in which the CAN side's answer arrives. A busy
+       answer (``can_rx_valid`` waiting, or a message partly received or sent), a CAN-bound
+       descriptor, a queue entry, a CAN FIFO that is not empty, or any header in the decision
+       pipeline then gives ``can_qdeny``. Work that arrives after that cycle does not undo the
+       accept. It raises ``can_qactive`` within 2 core cycles and waits for the clock.
+   * - ``can_qactive`` and a header in the decision pipeline
+     - ``can_qactive`` is high while any header is in the decision pipeline, whatever its
+       destinations turn out to be, because they are not known before the decision.
+   * - Q-channel exit (``can_qreq_n`` rises) or the end of a denied request
+     - ``can_qaccept_n`` rises, or ``can_qdeny`` falls, only after the CAN side has withdrawn its
+       answer, which needs ``clk_can`` running. After an idle answer, ``can_rx_ready`` stays low
+       until the CAN side withdraws it.
+   * - AHB transfer while the core domain is still in reset after ``rst_n`` rises
+     - It waits and is answered once the core domain leaves reset.
+   * - AHB transfer before ``STATUS.init_done``
+     - Registers and counters answer at once. A table access waits, with ``ahb_hreadyout`` low,
+       until the tables are cleared (512 core cycles after the core reset).
+   * - AHB transfer while an Ethernet port is held or ``clk_can`` is stopped
+     - It is served as usual. These holds reset no register, counter or table.
+   * - ``rst_n`` falls during an AHB transfer
+     - The transfer is abandoned without an answer, and ``ahb_hreadyout`` goes high at once.
+   * - DMA pass-through and any other traffic
+     - The pass-through shares only ``clk_fab`` and the reset with the block and has no
+       handshake. Every ``clk_fab`` cycle's input appears at the output at the next edge,
+       whatever the AHB slave does. The outputs are 0 while the ``clk_fab`` domain is in reset
+       and follow the inputs from its first edge after it leaves reset.

@@ -175,7 +175,9 @@ Frame hold
 
 Messages from an Ethernet frame are decided as they arrive, but they leave the block only once
 the frame has ended without error. Each port has a hold list of 8 descriptors in the release
-stage. When the frame ends with ``tuser`` clear, the held descriptors are released oldest first;
+stage. When the frame ends with ``tuser`` clear, the held descriptors are released in order, in
+cycles that no decision uses, and at least one every 32 cycles (a port whose hold list is full
+goes first);
 when it ends in error, by overrun, or is cut by a stopped clock or a port disable, the held
 descriptors are discarded, their slots freed, and the frame is counted once (bad frame,
 overrun or truncated). A frame that has more than 8 forwarded messages overruns its hold list:
@@ -423,7 +425,8 @@ Stopped receive clocks
 
 Each rx domain has a toggle flop, reset only by ``rst_n``, synchronized into ``clk_core``. With
 no change for 8 core cycles the port is declared stopped, at most 14 core cycles after its last
-edge. The core then holds the port in reset, flushes it, discards its hold list and counts the
+edge. The core then holds the port in reset, flushes it, discards the held messages of the frame
+in progress (a finished frame waiting for release still leaves) and counts the
 frame in progress as truncated (once, at the stop, and only if a frame was in progress). It
 releases the port after 64 further toggles with no gap of 8 cycles (about 198 core cycles).
 
@@ -433,7 +436,7 @@ beat clears it. The MAC restarts at a frame boundary after a stop, so every stop
 detects also sets the flag. The core flips a toggle at the stop, which reaches the rx domain
 through a synchronizer and sets the flag at the third rising edge of ``rx_clk`` after the
 restart, even if a beat arrives in that cycle. A further stop is declared only after the core has
-seen at least two toggles since the last one, so that at least one ``rx_clk`` edge has sampled
+seen at least two toggles since the last gap of 8 cycles, so that at least one ``rx_clk`` edge has sampled
 the flipped toggle. Two stops one receive edge apart would otherwise flip it back before the rx
 domain saw it, and the flag would stay clear. While the port is held, such a short burst of
 edges changes nothing else, since the release needs 64 clean toggles. After release the port discards beats while the
@@ -455,9 +458,9 @@ request into ``clk_can``. The CAN side stops accepting new receive messages at a
 boundary and answers through a synchronizer: idle when no ``can_rx_valid`` is pending, no
 message is partly received or sent and its output flops are empty; busy otherwise, in which case
 it accepts messages again. It always answers. The core accepts when the answer is idle and every
-CAN transmit queue, every CAN crossing FIFO in both directions and every CAN-bound descriptor in
-the pipeline is empty, and denies otherwise. While stopped it raises ``can_qactive`` within 2
-core cycles of a CAN-bound descriptor or a CAN FIFO that is not empty. The generator restarts
+CAN transmit queue, every CAN crossing FIFO in both directions and the decision pipeline are
+empty, and denies otherwise. While stopped it raises ``can_qactive`` within 2 core cycles of any
+header in the decision pipeline (CAN-bound or not) or a CAN FIFO that is not empty. The generator restarts
 the clock within 32 core cycles of ``can_qactive`` or of its own bus wake. After ``rst_n`` the
 channel starts stopped, with ``can_qaccept_n`` low and ``can_qactive`` high, so that the CAN
 domain can leave reset.
