@@ -70,8 +70,7 @@ final: route
 	$(call run_stage,$(BUILD)/6_final.odb,$(BUILD)/5_route.odb flow/final.tcl $(CONFIG),$(OPENROAD) flow/final.tcl,$(BUILD)/6_final.log)
 	$(call run_stage,$(BUILD)/6_final.gds,$(BUILD)/6_final.odb flow/def2gds.py,klayout -zz -r flow/def2gds.py -rd def_file=$(BUILD)/6_final.def -rd gds=$(BUILD)/6_final.gds -rd lefs="$(KIT_LEFS) $(abspath $(filter %.lef,$(MACRO_VIEWS)))" -rd layouts="$(LAYOUTS)" -rd layer_map=$(LAYER_MAP),$(BUILD)/6_final_gds.log)
 
-views: final
-	$(call run_stage,$(BUILD)/views/$(DESIGN)_ff_n40C_1v95.lib,$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/views.tcl flow/views_corner.tcl flow/views_lef.tcl flow/views_pins.tcl $(CONFIG) $(SDC),$(OPENROAD) flow/views.tcl,$(BUILD)/views.log)
+views: views-layout views-timing views-sdc views-check
 
 # Floorplan and scan targets on the placed database
 check-floorplan: place
@@ -107,7 +106,7 @@ scan-check: final
 	tests/scan/run_scan.sh --db $(BUILD)/6_final.odb
 
 clock-tree-check: final
-	CLOCK_TREE_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/clock_tree_check.tcl
+	CLOCK_TREE_DB=$(BUILD)/6_final.odb CLOCK_TREE_OUT=$(BUILD)/clock_tree_check $(OPENROAD) scripts/clock_tree_check.tcl
 
 own-checks: xcheck proof scan-check clock-tree-check check-floorplan
 
@@ -118,6 +117,51 @@ power-sources: final
 signoff: final views power-sources
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) own-checks
+
+# Hand-off views of the final layout, in $(HANDOFF)
+# Each corner's SPEF and Liberty model and each mode's constraints at each corner come from an
+# openroad session of their own. The checks read the views afresh in OpenSTA and run every time.
+HANDOFF      := $(BUILD)/views
+HANDOFF_ENV  := BUILD_DIR=$(BUILD)
+CORNERS      := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES        := func shift
+STA          := sta -no_init -no_splash -exit
+
+.PHONY: views-layout views-timing views-sdc views-check
+
+views-layout: final
+	$(call run_stage,$(HANDOFF)/$(DESIGN)_scan.txt,$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/views.tcl flow/views_lef.tcl flow/views_pins.tcl flow/views_scan.tcl $(CONFIG) $(SDC) $(MACRO_VIEWS),$(HANDOFF_ENV) $(OPENROAD) flow/views.tcl,$(BUILD)/views.log)
+
+views-timing: views-layout
+	$(call run_stage,$(HANDOFF)/$(DESIGN)_ss_100C_1v60.lib,$(BUILD)/6_final.odb flow/views_corner.tcl $(CONFIG) $(SDC) $(MACRO_VIEWS),VIEWS_CORNER=ss_100C_1v60 $(HANDOFF_ENV) $(OPENROAD) flow/views_corner.tcl,$(HANDOFF)/corner_ss_100C_1v60.log)
+	$(call run_stage,$(HANDOFF)/$(DESIGN)_tt_025C_1v80.lib,$(BUILD)/6_final.odb flow/views_corner.tcl $(CONFIG) $(SDC) $(MACRO_VIEWS),VIEWS_CORNER=tt_025C_1v80 $(HANDOFF_ENV) $(OPENROAD) flow/views_corner.tcl,$(HANDOFF)/corner_tt_025C_1v80.log)
+	$(call run_stage,$(HANDOFF)/$(DESIGN)_ff_n40C_1v95.lib,$(BUILD)/6_final.odb flow/views_corner.tcl $(CONFIG) $(SDC) $(MACRO_VIEWS),VIEWS_CORNER=ff_n40C_1v95 $(HANDOFF_ENV) $(OPENROAD) flow/views_corner.tcl,$(HANDOFF)/corner_ff_n40C_1v95.log)
+
+views-sdc: views-timing
+	$(call run_stage,$(HANDOFF)/$(DESIGN)_func_ss_100C_1v60.sdc,$(HANDOFF)/$(DESIGN)_ss_100C_1v60.spef flow/views_sdc.tcl $(CONFIG) $(SDC),VIEWS_MODE=func VIEWS_CORNER=ss_100C_1v60 $(HANDOFF_ENV) $(OPENROAD) flow/views_sdc.tcl,$(HANDOFF)/sdc_func_ss_100C_1v60.log)
+	$(call run_stage,$(HANDOFF)/$(DESIGN)_func_tt_025C_1v80.sdc,$(HANDOFF)/$(DESIGN)_tt_025C_1v80.spef flow/views_sdc.tcl $(CONFIG) $(SDC),VIEWS_MODE=func VIEWS_CORNER=tt_025C_1v80 $(HANDOFF_ENV) $(OPENROAD) flow/views_sdc.tcl,$(HANDOFF)/sdc_func_tt_025C_1v80.log)
+	$(call run_stage,$(HANDOFF)/$(DESIGN)_func_ff_n40C_1v95.sdc,$(HANDOFF)/$(DESIGN)_ff_n40C_1v95.spef flow/views_sdc.tcl $(CONFIG) $(SDC),VIEWS_MODE=func VIEWS_CORNER=ff_n40C_1v95 $(HANDOFF_ENV) $(OPENROAD) flow/views_sdc.tcl,$(HANDOFF)/sdc_func_ff_n40C_1v95.log)
+	$(call run_stage,$(HANDOFF)/$(DESIGN)_shift_ss_100C_1v60.sdc,$(HANDOFF)/$(DESIGN)_ss_100C_1v60.spef flow/views_sdc.tcl $(CONFIG) $(SDC),VIEWS_MODE=shift VIEWS_CORNER=ss_100C_1v60 $(HANDOFF_ENV) $(OPENROAD) flow/views_sdc.tcl,$(HANDOFF)/sdc_shift_ss_100C_1v60.log)
+	$(call run_stage,$(HANDOFF)/$(DESIGN)_shift_tt_025C_1v80.sdc,$(HANDOFF)/$(DESIGN)_tt_025C_1v80.spef flow/views_sdc.tcl $(CONFIG) $(SDC),VIEWS_MODE=shift VIEWS_CORNER=tt_025C_1v80 $(HANDOFF_ENV) $(OPENROAD) flow/views_sdc.tcl,$(HANDOFF)/sdc_shift_tt_025C_1v80.log)
+	$(call run_stage,$(HANDOFF)/$(DESIGN)_shift_ff_n40C_1v95.sdc,$(HANDOFF)/$(DESIGN)_ff_n40C_1v95.spef flow/views_sdc.tcl $(CONFIG) $(SDC),VIEWS_MODE=shift VIEWS_CORNER=ff_n40C_1v95 $(HANDOFF_ENV) $(OPENROAD) flow/views_sdc.tcl,$(HANDOFF)/sdc_shift_ff_n40C_1v95.log)
+
+views-check: views-sdc
+	tclsh scripts/handoff_check_pins.tcl $(HANDOFF)/$(DESIGN)_pins.csv $(HANDOFF)/$(DESIGN).v
+	@for corner in $(CORNERS); do \
+		log=$(HANDOFF)/check_spef_$$corner.log; \
+		CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v CHECK_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef CHECK_CORNER=$$corner \
+			$(STA) scripts/handoff_check_spef.tcl > $$log 2>&1; \
+		grep "^parasitics: \|^FAIL \|^HANDOFF_SPEF" $$log; \
+		tail -n 1 $$log | grep -q "^HANDOFF_SPEF PASS" || { echo "views-check: see $$log"; exit 1; }; \
+		for mode in $(MODES); do \
+			log=$(HANDOFF)/check_sdc_$${mode}_$$corner.log; \
+			CHECK_SDC=$(HANDOFF)/$(DESIGN)_$${mode}_$$corner.sdc CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v \
+				CHECK_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef CHECK_CORNER=$$corner \
+				$(STA) scripts/handoff_check_sdc.tcl > $$log 2>&1; \
+			grep "^constraints: \|^read: \|^check_setup: \|^worst \|^FAIL \|^HANDOFF_SDC" $$log; \
+			tail -n 1 $$log | grep -q "^HANDOFF_SDC PASS" || { echo "views-check: see $$log"; exit 1; }; \
+		done; \
+	done
 
 clean:
 	rm -rf $(BUILD) $(VIEWS)

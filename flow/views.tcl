@@ -1,4 +1,5 @@
-# Hand-off views: abstract, netlist, pin order and constraints here, then SPEF and Liberty per corner
+# Hand-off views of the final layout: abstract, netlist, pin order, scan chains and layout
+# SPEF, Liberty and the standalone constraints follow in sessions of their own, one per corner.
 source [file dirname [info script]]/config.tcl
 set_thread_count 2
 
@@ -19,6 +20,9 @@ proc elapsed {view start} {
 read_views
 read_db $views_db
 set block [ord::get_db_block]
+if {![design_is_routed]} {
+    error "$views_db is not routed"
+}
 
 # Abstract
 # Every routing layer carries the block's own wires or grid, so the top routes nothing over it
@@ -29,7 +33,8 @@ write_block_abstract $block $out_dir/$design.lef
 elapsed lef $start
 
 # Netlist
-# Taps, fill and decap have no logical pin and are left out.
+# Taps, fill and decap have supply pins only and are left out. Antenna diodes stay: they load
+# signal nets, and the SPEF names their pins.
 set start [clock milliseconds]
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
@@ -45,23 +50,34 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
+set dropped {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $physical_only} {
+        dict incr dropped $master
+    }
+}
+dict for {master count} $dropped {
+    puts "view netlist: $count $master left out"
+}
 write_verilog -remove_cells $physical_only $out_dir/$design.v
 elapsed netlist $start
 
 # Pin order
 source [file dirname [info script]]/views_pins.tcl
 set start [clock milliseconds]
-write_pin_order $block $out_dir/${design}_pins.txt
+write_pin_order $block $out_dir/${design}_pins.csv $views_db
 elapsed pins $start
 
-# Constraints of both modes, as the sign-off reads them
+# Scan chains, with the clocks of the shift constraints
 set start [clock milliseconds]
-foreach sdc {func.sdc shift.sdc common.sdc} {
-    file copy -force $root/constraints/$sdc $out_dir/$sdc
-}
+read_sdc $root/constraints/shift.sdc
+source [file dirname [info script]]/views_scan.tcl
+elapsed scan $start
 
-# The timing model must not count a port's driving cell into its arcs, since the top's own
-# drivers and clock tree take that place. Its copy of the constraints drops every driving cell.
+# Constraints of the timing model
+# The model must not count a port's driving cell into its arcs, since the top's own drivers and
+# clock tree take that place. Its copy of the constraints drops every driving cell.
 set model_dir [file dirname $out_dir]/views_model
 file mkdir $model_dir
 foreach sdc {func.sdc common.sdc} {
@@ -76,30 +92,12 @@ foreach sdc {func.sdc common.sdc} {
     puts -nonewline $channel $text
     close $channel
 }
-elapsed sdc $start
 
 # Layout
-# A trial on an unrouted database has no layout to hand over.
 set start [clock milliseconds]
 set gds [file rootname $views_db].gds
-if {[file exists $gds]} {
-    file copy -force $gds $out_dir/$design.gds
-} elseif {!([info exists env(VIEWS_TRIAL)] && $env(VIEWS_TRIAL))} {
+if {![file exists $gds]} {
     error "no layout beside the database ($gds)"
 }
+file copy -force $gds $out_dir/$design.gds
 elapsed gds $start
-
-# Parasitics and timing model, one session a corner
-# With several corners loaded, the fast model would take the slow corner's clock-to-output.
-set env(VIEWS_DB) $views_db
-set env(VIEWS_OUT) $out_dir
-set env(VIEWS_MODEL_SDC) $model_dir/func.sdc
-foreach corner $corners {
-    set start [clock milliseconds]
-    set env(VIEWS_CORNER) $corner
-    set log $out_dir/$corner.log
-    if {[catch {exec openroad -no_init -exit -threads 2 [file dirname [info script]]/views_corner.tcl >& $log}]} {
-        error "views of $corner failed, see $log"
-    }
-    elapsed "spef and liberty $corner" $start
-}
