@@ -22,13 +22,89 @@ the difference. At the first placement the standard cells filled 43.8% of the fr
 
 At 44% the placed design does not route. Global routing overflowed by 26,949 units at best, and
 by 60,000 and more with the router's default reserve for pin access, in every arrangement we
-tried: the three rows with other densities, keep-outs and a split filter row, and the rows
-stacked against the north edge with one large south region (run records *route-1* to
-*route-3*). With three full-width rows the CAN logic, about 60% of the cell area, does not fit
-in the south band, and the part placed in channel AB sends its wires across row A. The flow
-therefore sizes the core for 32% (``target_utilization``), which gives 2,584.28 x 1,942.08 um,
-and global routing reserves 25% of met1, 20% of met2 and 5% of met3 and met4. The 44% target
-stays open.
+tried: the three rows with other densities, keep-outs and a split filter row, the rows stacked
+against the north edge with one large south region (run records *route-1* to *route-3*), and
+bands that hold each unit beside its pins with fences during global placement (*route-4*, best
+127,270 units at 44%).
+
+The fenced bands showed why. The CAN channels, the Ethernet ports, the arbiter, the filter and
+the release stage together are 546,000 um2 of cells, two thirds of the design, and 2,565 nets
+join them to supervision, the payload and table ports, the counters and the switch. Held south
+of row A, every one of those nets crosses row A, whose gaps give about 1,330 vertical tracks at
+44% and 1,840 at 32% after the router's reserve. Unfenced, the placer spreads that logic over
+the south band, channel AB and row A's gaps, so that fewer wires cross, and the route is
+better, but the crossing still fills row A's gaps and the middle of the south band.
+
+The flow therefore sizes the core for 24% (``target_utilization``), the utilization at which
+the global route trial came nearest to clean (2,940 units, against 5,377 at 32%, *route-5*).
+This gives a core of 2,794.50 x 2,102.56 um. Global routing reserves 25% of met1, 20% of met2
+and 5% of met3 and met4. The 44% target and the outline that follows from it stay open.
+
+Units and their pins
+--------------------
+
+The table gives the cell area of each unit at the first fenced placement (gates counted with
+the unit whose flops they drive), the edge its pins are on, the macro faces it uses and the
+widest buses it exchanges with other units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cell area (um2)
+     - Pins
+     - Macro faces
+     - Widest buses to other units
+   * - CAN receive, 8 channels
+     - 141,900
+     - south, channel order
+     - none
+     - 8 x 33 bits of FIFO read data to the arbiter and payload write port
+   * - CAN queues, 8
+     - 141,900
+     - none
+     - none
+     - 47-bit insert bus from the release stage, 46-bit head to each transmit engine
+   * - CAN transmit, 8 channels
+     - 86,300
+     - south, channel order
+     - payload read data (top face of rows B and C)
+     - 32-bit payload read data, 12-bit read request each
+   * - release stage
+     - 82,700
+     - none
+     - none
+     - descriptors to the queues and the switch
+   * - registers and counters
+     - 75,800
+     - north (AHB)
+     - configuration port 0 (top face of row C)
+     - 4-bit event increments from every unit, 32-bit table access
+   * - switch transmit
+     - 40,400
+     - north, east half
+     - payload read data
+     - 32-bit payload data, descriptors
+   * - Ethernet ports, 2
+     - 67,200
+     - south, middle
+     - none
+     - headers and payload words to the arbiter
+   * - supervision
+     - 24,000
+     - none
+     - configuration and state read ports (channel BC), state write port (channel AB)
+     - 10-bit rule in, decision out
+   * - filter
+     - 19,300
+     - none
+     - lookup read data (bottom face of row A, MX), table port (top face)
+     - 4 x 32-bit read data, 43-bit header
+   * - slot pool, payload ports, buffer top
+     - 48,900
+     - none
+     - payload write and read ports (rows B and C)
+     - 32-bit payload write and read data
 
 Macro rows
 ----------

@@ -30,8 +30,11 @@ set func_sdc $root/constraints/func.sdc
 if {[info exists env(FUNC_SDC)]} {
     set func_sdc [file normalize $env(FUNC_SDC)]
 }
+set shift_sdc $root/constraints/shift.sdc
 
-set threads 8
+# Threads are pinned, since placement and routing results depend on the count
+set threads 4
+set route_threads 12
 
 # Floorplan
 # The core is sized so that the scan-inserted standard cells fill 44% of the area left by the
@@ -39,10 +42,11 @@ set threads 8
 # netlist had 773,700 um2 of cells with scan flops counted (16,878 flops, 6.3 um2 more each)
 # and 831,300 um2 once placed, so 7.5% is allowed. That netlist gives a core near
 # 2,410 x 1,810 um.
-# The specification's target is 44%. At 44% the placed design overflows global routing by
-# 60,000 and more in every arrangement tried (runs/route-3.rst), so the core is sized for 32%,
-# where the layout routes, and the 44% target stays open.
-set target_utilization 0.32
+# The specification's target is 44%. At 44% the placed design overflows global routing in every
+# arrangement tried (runs/route-3.rst, runs/route-4.rst), and at 32% and 28% the global route
+# trial still overflowed by 5,377 and 6,465 units, against 2,940 at 24% (runs/route-5.rst). The
+# core is sized for 24%, where the route comes nearest to clean, and the 44% target stays open.
+set target_utilization 0.24
 set aspect_ratio 1.33
 set placement_growth 0.075
 set core_margin 10.12
@@ -104,6 +108,10 @@ set scan_buffer sky130_fd_sc_hd__buf_2
 set dont_use_cells {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
 set setup_margin 0.0
 set hold_margin 0.05
+
+# Fill: decap first, plain fill in what is left
+set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Clock trees
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16

@@ -1,6 +1,6 @@
 # Filler cells, then detailed route on met1 to met4
 source [file dirname [info script]]/config.tcl
-set_thread_count $threads
+set_thread_count $route_threads
 
 read_views
 read_db $build_dir/5_1_grt.odb
@@ -8,13 +8,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Fill
 # Decap and fill go in before the router, which then sees their met1 shapes.
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# The iterations are capped so that a congested design still ends with a database and its
-# violation report in about an hour.
-detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 1 -verbose 1
+# The iterations are capped so that a route that does not converge still ends with a database
+# and its violation report within the session.
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 8 -verbose 1
 check_antennas -report_file $build_dir/5_2_route_antenna.rpt
 
 write_db $build_dir/5_route.odb

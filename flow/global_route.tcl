@@ -1,4 +1,4 @@
-# Global route on met1 to met4, timing repair on its parasitics, antenna repair
+# Global route on met1 to met4, timing repair on its parasitics in both modes, antenna repair
 source [file dirname [info script]]/config.tcl
 set_thread_count $threads
 
@@ -11,24 +11,57 @@ set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
 set_dont_use $dont_use_cells
 
-# Global route
+# Clock wiring
+# Tree nets route on met3 and met4. The nets that drive tree buffers carry the long runs, so they
+# get double spacing against coupling; the leaf nets keep the default rule to save tracks.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+create_ndr -name clock_spacing -spacing {met3 0.6 met4 0.6} -width {met3 0.3 met4 0.3}
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in [concat $cts_root_buffer $cts_buffers]} {
+            assign_ndr -ndr clock_spacing -net [$net getName]
+            incr trunk_nets
+            break
+        }
+    }
+}
+puts "clock nets under the spacing rule: $trunk_nets"
+
+# Global route
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# A route with some overflow goes on to the detailed router, which reports what it cannot clear.
-global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion -congestion_iterations 15 -verbose
+global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 
-# No timing repair here. Timing is met after the tree on estimated wires, and on this database
-# repair_design in incremental mode made no progress in 8 minutes. Setup and hold are judged
-# on the routed, extracted layout instead.
+# Repair on routed parasitics
+# Functional mode first, then hold in shift mode, whose clocks are all in phase. The functional
+# constraints are read again at the end for the reports.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt
+
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_shift.rpt
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 
 # Antennas
-# Not repaired in this pass. The first repair round put in 6,649 diodes, and rerouting their
-# 5,861 nets had not ended after 13 minutes on this congested route, so the violations are
-# left for check_antennas and sign-off to count.
+# The SRAM views carry antenna gate area, so nets into the macros are checked too.
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 write_db $build_dir/5_1_grt.odb

@@ -143,6 +143,26 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 30,747 deck markers, 35,292 router markers
      - 59,167 placed, 63,352 after the trees
      - 31.7%
+   * - ``route-4`` (best, ``f44c``)
+     - af4694d
+     - placement, global route trial
+     - not read
+     - not read
+     - not read
+     - 127,270 (44%); 45,464 at 32% (``f32s``)
+     - not run
+     - not read
+     - 44%
+   * - ``route-5`` (``u24n``)
+     - af4694d
+     - placement, global route trial
+     - -0.090
+     - -0.22
+     - not read
+     - 2,940 (24%); 5,377 at 32%
+     - not run
+     - not read
+     - 23.8%
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -162,5 +182,9 @@ Records
 - ``route-3.rst``: three more arrangements at 44%, utilization and layer adjustments; the core
   is sized for 32% for the first routed pass
 - ``full-1.rst``: the first full pass to GDS and the whole sign-off run on it
+- ``route-4.rst``: units fenced into bands beside their pins at 44%, 36% and 32%, the crossing
+  count against row A's tracks, and why the fences route worse
+- ``route-5.rst``: the unfenced rows at 32%, 28% and 24%, a keep-out over row A's gaps and the
+  DMA bundle moved north; the core is sized for 24%
 - ``bench-1.rst``: the decision rate of the workload run
 - ``mutants-1.rst``: the mutant check on the RTL as Yosys reads it
