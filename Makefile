@@ -30,7 +30,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all macro-views synth floorplan place route-trial cts global-route route final views check-floorplan picture \
+.PHONY: all macro-views synth floorplan place route-trial cts global-route route eco final views check-floorplan picture \
         xcheck proof scan-check clock-tree-check own-checks power-sources picture-routed ci ci-flow signoff clean
 
 all: final
@@ -58,6 +58,11 @@ global-route: cts
 
 route: global-route
 	$(call run_stage,$(BUILD)/5_route.odb,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(CONFIG),$(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.log)
+
+# Timing ECO on the routed database: extracted parasitics, repair in both modes, incremental route.
+# It is not yet in the chain to final: its output has not been judged on a clean route.
+eco: route
+	$(call run_stage,$(BUILD)/5_3_eco.odb,$(BUILD)/5_route.odb flow/eco.tcl $(CONFIG) $(SDC),$(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco.log)
 
 KIT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
             $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef

@@ -145,3 +145,74 @@ gives the failing case, its severity, the fix now in the specification, and the 
      - serious
      - 3 slots reserved for each queue, 16 shared.
      - ``queues`` (five stalled channels)
+
+Floorplan as built (second review)
+----------------------------------
+
+These cases work the floorplan of *Physical design* through with the SRAM abstracts' sizes and
+pins, the unit cell areas and the core of 2,794.50 x 2,102.56 um. Track counts use met2 at
+0.46 um and met4 at 0.92 um after the router's reserve, and delays use the slow-corner library.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP-1
+     - The north band is 5% of the 872 um of band height, 43.6 um, and after the 4 um halo
+       over row C it holds 113,500 um2. Registers and counters (75,800 um2) and switch transmit
+       (40,400 um2) alone need 116,200 um2, a placed density of 102% before the AHB slave and
+       taps (180% in the 44% core). The switch flops cannot all sit in the north band.
+     - serious
+     - Make the north band about 10% (87 um, 49% dense) and the south band 35% (35% dense), and
+       fence the switch stream flops against the north edge.
+     - open
+   * - FP-2
+     - The specification asks for 44% at about 1.3:1, and the flow sizes the core for 24%. The
+       core is 5.88 mm2 against 4.45 mm2 at 44%, and global routing still overflows by 2,940
+       units (route-5). Row A's gaps are not the limit at 24%, since about 900 to 1,330
+       crossing wires meet 2,338 tracks there. At 44% the same wires meet 1,335 tracks.
+     - serious
+     - Place the eight CAN queues in the south band beside the transmit engines. One 47-bit
+       insert bus then crosses row A instead of eight 46-bit heads, so about 600 to 1,020 wires
+       cross at 44%, and the south band grows to hold the queues. Until 44% routes, list
+       utilization and outline as pending with the best figure.
+     - open
+   * - FP-3
+     - The stated core does not give 24%. Its free area of 3,405,500 um2 holds the 871,056 um2
+       of placed cells at 25.6%, and only the 810,285 um2 of scan cells without the 7.5%
+       allowance give 23.8%.
+     - minor
+     - Give one measure of utilization and the core that follows from it.
+     - open
+   * - FP-4
+     - The switch stream budget omits the 0.4 ns uncertainty: 13.333 - 6.5 - 0.4 = 6.43 ns, not
+       6.8 ns. On an output, the launch clock's insertion delay (3.5 ns, 3.68 ns with OCV) and
+       clock-to-Q (0.75 ns) leave 2.0 ns from flop to pin. The pass-through bus has 8.4 ns, not
+       8.6 ns, and 3.45 ns on its output half for 1.4 mm of wire.
+     - minor
+     - Restate both budgets with uncertainty and insertion delay. Both still meet if the
+       output flops stay next to their pins.
+     - open
+   * - FP-5
+     - The unit table gives the filter banks' lookup port on the bottom face of row A in MX,
+       and the row table and text give R0 with that port on top. In R0 the table port (port 0)
+       faces the south band, so the AHB table bus crosses all three rows. The CAN transmit
+       reads the "top face" of row C, but in MX that face carries port 0, the write port of
+       payload 1.
+     - minor
+     - Give one orientation per row and the face of each port, and count the table bus in
+       the row crossings.
+     - open
+   * - FP-6
+     - The typical-only SRAM view is derated by 1.1, but the cell library's own slow to typical
+       ratio is 1.9 to 2.3 (``buf_4``, ``nand2_1``, ``dfxtp_2``). At 2.1 the read data come
+       1.1 ns after the falling edge, not 0.5 ns, and the read register's spare drops from
+       nearly 6 ns to about 5 ns.
+     - minor
+     - Derate the SRAM view by the library's ratio and mark its figures as estimates.
+     - open

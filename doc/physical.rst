@@ -68,7 +68,7 @@ widest buses it exchanges with other units.
    * - CAN transmit, 8 channels
      - 86,300
      - south, channel order
-     - payload read data (top face of rows B and C)
+     - payload read data (top face of row B, bottom face of row C, both into channel BC)
      - 32-bit payload read data, 12-bit read request each
    * - release stage
      - 82,700
@@ -78,7 +78,7 @@ widest buses it exchanges with other units.
    * - registers and counters
      - 75,800
      - north (AHB)
-     - configuration port 0 (top face of row C)
+     - configuration port 0 (north face of row C, MX)
      - 4-bit event increments from every unit, 32-bit table access
    * - switch transmit
      - 40,400
@@ -117,7 +117,7 @@ Macro rows
    * - south band (40% of the band height)
      - CAN receive and transmit crossings, Ethernet packers, eastbound DMA wires on met3
    * - row A
-     - filter banks 0 to 3 (256x32), R0
+     - filter banks 0 to 3 (256x32), MX
    * - channel AB (48%)
      - unpackers, arbiter, filter compare, release stage, CAN queues, buffer, westbound DMA
    * - row B
@@ -129,9 +129,10 @@ Macro rows
    * - north band (5%)
      - AHB slave, registers and counters, switch transmit
 
-The filter banks' lookup port (``dout1``, ``clk1``, ``addr1[0]``, ``csb1``) is on their top edge,
-so row A faces channel AB with it. Their other address bits sit low on the right side and bottom
-and come up through the gap beside each bank. Row B faces channel BC with its read ports, and row
+Row A is mirrored (MX). The filter banks' lookup read data (``dout1``, ``clk1``, ``addr1[0]``)
+then face the south band, where the filter's read registers sit, and the table port (``din0``,
+``dout0``, ``wmask0``) and most lookup address bits face channel AB. Unmirrored, the table port's
+70 wires per bank crossed the row as well. Row B faces channel BC with its read ports, and row
 C is mirrored so that the configuration read ports face the same channel from above. The state
 write-back therefore travels round the state macro from channel BC to channel AB.
 
