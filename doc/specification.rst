@@ -5,7 +5,9 @@ Sennar-GFW is the CAN-to-Ethernet routing firewall of the central vehicle gatewa
 messages from eight CAN FD controllers and from two 100BASE-T1 MACs, looks each one up in a
 four-way filter, checks the matching rule's cycle time, rate and deadline, buffers the payload,
 and hands a descriptor to the switch stream and to up to eight CAN transmit queues. The block is
-one flat level, ``sennar_gfw``, on sky130hd with ten OpenRAM macros. The floorplan and the clock trees are in *Physical design*.
+one flat level, ``sennar_gfw``, on sky130hd with ten OpenRAM macros. The floorplan, clock trees
+and scan chains as built are given at the end, and the reasons behind them are in *Physical
+design*.
 
 This document is the reference for the RTL, the Python reference model and the testbench. The
 ports and registers as seen from outside are in *Sennar-GFW interface*.
@@ -471,10 +473,185 @@ Counters and interrupt
 The counters (32 bits, wrapping, cleared by any write) and the interrupt are listed in
 *Sennar-GFW interface*, section Counters.
 
+Floorplan
+---------
+
+The core is sized from the synthesized netlist. Its standard cells take 759,532 um2 with every
+flop counted at the area of its scan twin, and placement adds 7.5% for port, tree and repair
+buffers, which gives 816,497 um2. Divided by the utilization of 24% and added to the 2,469,928 um2
+of the ten macros, this is a core of 5.87 mm2, shaped at 1.33:1 and rounded to the site and row
+grid: 2,794.50 x 2,102.56 um (5.88 mm2). Margins of 10.12 um on the west and east sides and
+10.88 um on the south and north sides give a die of 2,814.74 x 2,124.32 um (5.98 mm2).
+
+The macros leave 3,405,523 um2 free. The placed design fills 810,784 um2 of it (23.8%), which is
+the utilization that the floorplan check reports, and the design after clock tree synthesis and
+repair 867,995 um2 (25.5%).
+
+The target of 44% utilization is not met. At 44% no arrangement routes: the three macro rows
+overflowed global routing by 26,949 units at best (run records *route-1* to *route-3*), and units
+held in bands beside their pins by 127,270 (run record *route-4*). The CAN and release logic is
+two thirds of the cells, and its wires to the rest of the design must cross the filter row, whose
+gaps at 44% hold about half the tracks that the crossing needs. The core is therefore sized for
+the 24% at which the global route trial came nearest to clean (2,940 units, run record *route-5*),
+and the die exceeds the 4.45 mm2 that the 44% outline allows.
+
+Macro rows and bands
+~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in three full-width rows. The rows take 1,230.58 um of the core height (397.5
+um for row A, 416.54 um each for rows B and C), and the other 871.98 um is shared out between
+the four bands. Each row's top edge is then moved to about 0.8 um above a multiple of 6.9 um and
+onto a met3 track, so the bands as built differ slightly from their shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band or row, south to north
+     - Share
+     - Height (um)
+     - Contents
+   * - south band
+     - 40%
+     - 351.71
+     - CAN and Ethernet front ends
+   * - row A, MX
+     -
+     - 397.50 (y 362.59 to 760.09)
+     - filter banks 0 to 3
+   * - channel AB
+     - 48%
+     - 417.82
+     - arbiter, filter compare, release stage, CAN queues, buffer
+   * - row B, R0
+     -
+     - 416.54 (y 1,177.91 to 1,594.45)
+     - state 0, state 1, payload 0
+   * - channel BC
+     - 7%
+     - 60.14
+     - supervision, payload read muxes
+   * - row C, MX
+     -
+     - 416.54 (y 1,654.59 to 2,071.13)
+     - configuration 0, configuration 1, payload 1
+   * - north band
+     - rest (5%)
+     - 42.31
+     - AHB slave, registers and counters, switch transmit
+
+The macros of a row are spread evenly between side strips of 20 um, so a gap is the core width
+less the strips, the macros and one met4 pitch (by which a macro may move to reach its track),
+divided by the number of gaps. Row A's four banks of 479.78 um leave three gaps of 278.2 um, and
+rows B and C, with three macros of 683.1 um each, two gaps of 352.1 um. As built, the side strips
+measure 20.5 to 20.9 um, the gaps 277.4 to 278.3 um in row A and 351.9 um in rows B and C. A halo
+of 4 um surrounds every macro, and a soft blockage 20 um deep covers each of the 14 gap mouths
+(both ends of the seven gaps).
+
+Pins are placed by group along the edges, and their spans are in *Integration notes*, section
+Outline and pins. The power grid is in *Physical design*, section Power grid.
+
+Clock trees
+-----------
+
+Every clock has its own tree, rooted at its pin with a ``clkbuf_16`` and built of ``clkbuf_4`` and
+``clkbuf_8`` as an H-tree over clustered sinks. Repair later upsizes many tree buffers, so 765 of
+those on ``clk_core`` are ``clkbuf_16`` in the present layout. ``clk_core`` is built in two parts
+from its pin: a small tree to the 98 clock gates, and a register tree to the 7,556 flops that are
+not gated. Each gated clock then has a tree of its own below its gate. The table gives the trees
+of the present layout after clock tree synthesis and repair, counted from each pin through tree
+buffers and clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Flops
+     - Clock gates
+     - SRAM clock pins
+     - Tree buffers
+     - Buffers from pin to flop
+   * - ``clk_core``
+     - 13,006
+     - 98
+     - 20
+     - 1,847
+     - 6 to 8
+   * - ``clk_fab``
+     - 275
+     - 0
+     - 0
+     - 54
+     - 5
+   * - ``clk_can``
+     - 2,664
+     - 0
+     - 0
+     - 273
+     - 5
+   * - ``rx_clk0``
+     - 353
+     - 0
+     - 0
+     - 50
+     - 3
+   * - ``rx_clk1``
+     - 353
+     - 0
+     - 0
+     - 46
+     - 3
+
+The 20 SRAM clock pins are taken off their net before the trees are built and then joined to the
+register tree, so that a macro is not clocked ahead of the flops that read it. Each pin goes on
+the register leaf with the nearest pin. Within 200 um it joins that leaf's net (11 pins, 14 to 198
+um away). Further away it gets a buffer of its own beside the leaf's buffer, fed from the same net
+as that buffer (9 pins, 246 to 996 um away), so the long wire loads neither the leaf's flops nor
+the level above.
+
+Clock nets route on met3 and met4. The nets that drive tree buffers carry the long runs, and they
+get a rule of 0.3 um width and 0.6 um spacing on both layers against coupling (616 nets in the
+present layout). The leaf nets keep the default rule. Insertion delay and skew must stay within
+the limits of *Physical design*, section Clock trees.
+
 Scan
 ----
 
-Every flop becomes a scan flop, on 8 chains, none mixing clock domains and none ending on a
-synchronizer's first stage. ``scan_out`` is tied low in the RTL and the chains are stitched
-after global placement. ``test_mode`` drives the clock gates' test enable and bypasses the reset
-synchronizers.
+Every flop is replaced by its scan twin before global placement, so 16,651 flops are scan flops,
+on 8 chains. ``scan_out`` is tied low in the RTL, and the chains are stitched after global
+placement. Each domain's flops are ordered along a serpentine through horizontal strips and cut
+into runs of equal length, so no chain mixes clock domains. No chain ends on a synchronizer's
+first stage. The lengths are those of the present layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0
+     - ``clk_core``
+     - 3,251
+   * - 1
+     - ``clk_core``
+     - 3,252
+   * - 2
+     - ``clk_core``
+     - 3,251
+   * - 3
+     - ``clk_core``
+     - 3,252
+   * - 4
+     - ``clk_fab``
+     - 275
+   * - 5
+     - ``clk_can``
+     - 2,664
+   * - 6
+     - ``rx_clk0``
+     - 353
+   * - 7
+     - ``rx_clk1``
+     - 353
+
+``test_mode`` drives the clock gates' test enable and bypasses the reset synchronizers. In shift
+every clock pin carries the 25 MHz shift clock, with ``scan_en`` and ``test_mode`` at 1.
