@@ -12,22 +12,19 @@ set_wire_rc -clock -layer met4
 set_dont_use $dont_use_cells
 
 # Clock wiring
-# Tree nets route on met3 and met4. The nets that drive tree buffers carry the long runs, so they
-# get double spacing against coupling; the leaf nets keep the default rule to save tracks.
+# Tree nets route on met3 and met4. The root nets, which carry the longest runs, get double
+# spacing against coupling. With the rule on every net that drives a tree buffer (616 nets), the
+# router spent its iterations turning the rule off net by net and had not finished after 40
+# minutes, so the lower levels keep the default rule.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 create_ndr -name clock_spacing -spacing {met3 0.6 met4 0.6} -width {met3 0.3 met4 0.3}
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_0_* [$net getName]]} {
         continue
     }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in [concat $cts_root_buffer $cts_buffers]} {
-            assign_ndr -ndr clock_spacing -net [$net getName]
-            incr trunk_nets
-            break
-        }
-    }
+    assign_ndr -ndr clock_spacing -net [$net getName]
+    incr trunk_nets
 }
 puts "clock nets under the spacing rule: $trunk_nets"
 
@@ -36,7 +33,7 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion -congestion_iterations 30 -verbose
+global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion -congestion_iterations 10 -verbose
 estimate_parasitics -global_routing
 
 # Repair on routed parasitics
