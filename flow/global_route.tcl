@@ -1,4 +1,4 @@
-# Global route on met1 to met4, timing repair on its parasitics in both modes, antenna repair
+# Global route on met1 to met4 and antenna repair
 source [file dirname [info script]]/config.tcl
 set_thread_count $threads
 
@@ -12,21 +12,11 @@ set_wire_rc -clock -layer met4
 set_dont_use $dont_use_cells
 
 # Clock wiring
-# Tree nets route on met3 and met4. The root nets, which carry the longest runs, get double
-# spacing against coupling. With the rule on every net that drives a tree buffer (616 nets), the
-# router spent its iterations turning the rule off net by net and had not finished after 40
-# minutes, so the lower levels keep the default rule.
+# Tree nets route on met3 and met4 under the default rule. A spacing rule on the tree nets
+# stopped the router: each time it could not honour the rule it turned it off for one net and
+# ran its overflow iterations again, and with the rule on every trunk net (616) or on the root
+# nets alone it had not finished after 40 and 20 minutes.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-create_ndr -name clock_spacing -spacing {met3 0.6 met4 0.6} -width {met3 0.3 met4 0.3}
-set trunk_nets 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet_0_* [$net getName]]} {
-        continue
-    }
-    assign_ndr -ndr clock_spacing -net [$net getName]
-    incr trunk_nets
-}
-puts "clock nets under the spacing rule: $trunk_nets"
 
 # Global route
 foreach {layer adjustment} $layer_adjustment {
@@ -36,25 +26,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion -congestion_iterations 10 -verbose
 estimate_parasitics -global_routing
 
-# Repair on routed parasitics
-# Functional mode first, then hold in shift mode, whose clocks are all in phase. The functional
-# constraints are read again at the end for the reports.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt
-
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_shift.rpt
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+# No timing repair here. On this route repair_design in incremental mode made no progress in
+# 6 minutes (its first pass over 64,033 nets), as on the first full pass, so setup and hold are
+# judged on the routed, extracted layout, where the ECO stage repairs them in both modes.
 
 # Antennas
 # The SRAM views carry antenna gate area, so nets into the macros are checked too.
