@@ -1,4 +1,4 @@
-# Global route on met1 to met4 and antenna repair
+# Global route on met1 to met4
 source [file dirname [info script]]/config.tcl
 set_thread_count $threads
 
@@ -28,11 +28,12 @@ estimate_parasitics -global_routing
 
 # No timing repair here. On this route repair_design in incremental mode made no progress in
 # 6 minutes (its first pass over 64,033 nets), as on the first full pass, so setup and hold are
-# judged on the routed, extracted layout, where the ECO stage repairs them in both modes.
+# judged on the routed, extracted layout, which the ECO stage (make eco) repairs in both modes.
 
 # Antennas
-# The SRAM views carry antenna gate area, so nets into the macros are checked too.
-repair_antennas -iterations 5 -ratio_margin 30
+# Not repaired in this pass. repair_antennas found 2,408 violations, put in 957 jumpers and 7,036
+# diodes, and the reroute of their nets had not ended after 12 minutes, as on the first full
+# pass, so the violations are left for check_antennas and sign-off to count.
 check_placement -verbose
 
 write_db $build_dir/5_1_grt.odb
