@@ -43,7 +43,11 @@ The detailed router ran four iterations (``-droute_end_iter 3``) at 12 threads::
    [INFO DRT-0199]   Number of violations = 165623.     (iteration 0, 19 minutes)
    [INFO DRT-0199]   Number of violations = 134732.     (iteration 1)
    [INFO DRT-0199]   Number of violations = 126059.     (iteration 2)
+   [INFO DRT-0199]   Number of violations = 85957.      (iteration 3, 24 minutes)
+   [INFO ANT-0002] Found 1675 net violations.
+   [INFO ANT-0001] Found 2415 pin violations.
 
+The whole detailed route took 62 minutes.
 The route does not converge: the violations sit where the global route overflowed, over and
 beside row A and in the middle of the south band, and each iteration clears a few percent.
 
