@@ -163,6 +163,27 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - not read
      - 23.8%
+   * - ``full-2``
+     - c29e5c9
+     - placement, clock trees, global and detailed route (four iterations), GDS, whole sign-off
+       and release run
+     - -14.34 (routed, extracted)
+     - 4,039 endpoints fail
+     - -0.242 (ff, func); -3.887 (ss, shift)
+     - 5,412
+     - 16,023 deck markers, 35,911 router markers
+     - 58,876 placed, 62,781 after the trees
+     - 23.8%
+   * - ``route-5`` (``d24``)
+     - c29e5c9
+     - placement, global route trial
+     - -0.070
+     - -0.26
+     - not read
+     - 291 (24%, target density 0.40); 2,341 at 32% (``d32``)
+     - not run
+     - not read
+     - 24.0%
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -185,6 +206,8 @@ Records
 - ``route-4.rst``: units fenced into bands beside their pins at 44%, 36% and 32%, the crossing
   count against row A's tracks, and why the fences route worse
 - ``route-5.rst``: the unfenced rows at 32%, 28% and 24%, a keep-out over row A's gaps and the
-  DMA bundle moved north; the core is sized for 24%
+  DMA bundle moved north; the core is sized for 24%; a lower target density cuts the overflow
+- ``full-2.rst``: the second full pass at 24%, what was taken out and why, the congestion's
+  cause and the shift-mode hold path class
 - ``bench-1.rst``: the decision rate of the workload run
 - ``mutants-1.rst``: the mutant check on the RTL as Yosys reads it

@@ -51,3 +51,69 @@ The whole detailed route took 62 minutes.
 The route does not converge: the violations sit where the global route overflowed, over and
 beside row A and in the middle of the south band, and each iteration clears a few percent.
 
+
+Why the route stays congested
+-----------------------------
+
+The routed picture shows the cause. The logic sits in the middle of the die and the sides are
+nearly empty: in the lowest 290 um of the south band the placed density is 4 to 5% over the
+west 560 um and 0 to 28% over the east 560 um, but 49 to 61% in between, and the two middle
+gaps of row A are full of cells and wires. Global placement packs cells to its target density
+(``place_density`` 0.60), which was chosen at 44%, where the bands averaged 51%. With the core
+at 24% the cells no longer need to spread, so the middle reaches the target and the crossing
+wires of the middle converge on two gaps of row A. The next run lowers the target density
+towards the bands' average; ``d24`` below is the first trial of it.
+
+Shift-mode hold
+---------------
+
+The worst shift-mode hold paths are clock-domain crossings into synchronizers, for example
+``u_eth1.u_rx.busy_reg/Q`` to ``u_eth1.u_rx.u_busy_sync.stage1_reg/D`` (-2.209 ns at tt, -1.421 ns
+at ff). In shift mode all five clocks are one 25 MHz clock in phase, so the functional D paths
+between domains are timed, and the scan flops' Liberty hold checks on D do not depend on the
+scan enable that selects SCD. These paths carry no data in shift, but they are timed against
+the difference between two trees' insertion delays. This is the path class behind the -3.403 ns
+of ``full-1``. A repair in shift mode would put hold buffers on functional crossings; the fix
+belongs in the shift constraints instead (the crossings' D inputs are not captured while
+``scan_en`` is high), and it needs its written reason and a check. Not done in this pass.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on this layout (figures recorded in ``runs/signoff.csv``) ends SIGNOFF
+OPEN: 21 checks pass, among them the bench, gate-level simulation, equivalence, rtl (which now
+proves every register and macro input), structure, crossings, placement, macros, grid, power
+(169.68 mW at tt) and IR drop (0.58% on VDD, 0.55% on VSS); routing, antenna, drc, lvs, slack,
+clocks, electrical and goals are open, each with its row in ``signoff/pending``. The release
+run (``signoff run --release`` on the same build) ends SIGNOFF FAIL on the same eight checks,
+since the release bars allow nothing open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``full-1`` (32%)
+     - ``full-2`` (24%)
+   * - global overflow after the trees
+     - 13,400
+     - 5,412
+   * - router violations at the end
+     - 164,818 (two iterations)
+     - 85,957 (four iterations)
+   * - KLayout deck markers
+     - 30,747
+     - 16,023
+   * - LVS shorts
+     - 1,232
+     - 1,025
+   * - antenna nets
+     - 1,630
+     - 1,675
+   * - setup at ss (func)
+     - -14.178 ns
+     - -14.34 ns
+   * - rtl check
+     - 12 registers and 12 macro inputs unproved
+     - pass
+
+Not run on this layout: the ECO stage, the hand-off views and the scan shift simulation.

@@ -95,3 +95,50 @@ The core is sized for 24%, the unfenced three rows with the DMA bundle split as 
 utilization tried gives a clean global route trial, so this is the utilization at which the
 route comes nearest, not one at which it routes clean. Neither keep-out nor the moved DMA bundle
 is adopted.
+
+Target density (after ``full-2``)
+---------------------------------
+
+The routed picture of ``full-2`` showed the cells packed in the middle of the die at the
+placer's target density of 0.60 while the sides stayed empty (see the run record *full-2*).
+Trial ``d24`` repeats ``u24n`` with ``place_density`` 0.40 and nothing else changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Target density
+     - Utilization
+     - Overflow
+     - Placed density, south band / row A / channel AB
+     - clk_core setup at ss, placed (ns)
+   * - ``u24n``
+     - 0.60
+     - 23.8%
+     - 2,940
+     - 36.6% / 42.1% / 24.4%
+     - -0.090
+   * - ``d24``
+     - 0.40
+     - 24.0%
+     - 291 (166 in row A's gaps, 101 over row A)
+     - 29.6% / 35.2% / 28.7%
+     - -0.070
+   * - ``d32``
+     - 0.40
+     - 32%
+     - 2,341 (5,377 at 0.60)
+     - not read
+     - -0.072
+   * - ``d40``
+     - 0.47
+     - 40%
+     - 47,225 (41,336 at 0.60 in ``u40`` of ``route-3``, older netlist)
+     - not read
+     - -0.441
+
+At 24% a tenth of the overflow, for the same wirelength and placed timing, and at 32% less than
+half. At 40% the lower density does not help: the bands are then nearly as full as the target. The target density, not the
+arrangement or the core size, set most of the overflow at 24%, and the trials at 32% and 44%
+in this record were all run at 0.60. The next pass adopts a lower target density at 24% and
+looks between 24% and 32% for the highest utilization that routes clean with it.
