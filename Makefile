@@ -11,6 +11,7 @@ OPENROAD := openroad -no_init -exit
 CONFIG   := flow/config.tcl flow/report.tcl
 RTL      := design.json $(sort $(wildcard rtl/*.sv))
 SDC      := $(sort $(wildcard constraints/*.sdc))
+FUNC_SDC := constraints/func.sdc constraints/common.sdc
 
 MACRO_VIEWS := $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
                $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
@@ -45,16 +46,16 @@ floorplan: synth
 	$(call run_stage,$(BUILD)/2_floorplan.odb,$(BUILD)/1_synth.v flow/floorplan.tcl flow/pdn.tcl $(CONFIG) $(MACRO_VIEWS),$(OPENROAD) flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
 
 place: floorplan
-	$(call run_stage,$(BUILD)/3_place.odb,$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl $(CONFIG) $(SDC),$(OPENROAD) flow/place.tcl,$(BUILD)/3_place.log)
+	$(call run_stage,$(BUILD)/3_place.odb,$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl $(CONFIG) $(FUNC_SDC),$(OPENROAD) flow/place.tcl,$(BUILD)/3_place.log)
 
 route-trial: place
 	$(call run_stage,$(BUILD)/3_place_congestion.rpt,$(BUILD)/3_place.odb flow/route_trial.tcl $(CONFIG),$(OPENROAD) flow/route_trial.tcl,$(BUILD)/3_route_trial.log)
 
 cts: place
-	$(call run_stage,$(BUILD)/4_cts.odb,$(BUILD)/3_place.odb flow/cts.tcl $(CONFIG) $(SDC),$(OPENROAD) flow/cts.tcl,$(BUILD)/4_cts.log)
+	$(call run_stage,$(BUILD)/4_cts.odb,$(BUILD)/3_place.odb flow/cts.tcl $(CONFIG) $(FUNC_SDC),$(OPENROAD) flow/cts.tcl,$(BUILD)/4_cts.log)
 
 global-route: cts
-	$(call run_stage,$(BUILD)/5_1_grt.odb,$(BUILD)/4_cts.odb flow/global_route.tcl $(CONFIG) $(SDC),$(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.log)
+	$(call run_stage,$(BUILD)/5_1_grt.odb,$(BUILD)/4_cts.odb flow/global_route.tcl $(CONFIG) $(FUNC_SDC),$(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.log)
 
 route: global-route
 	$(call run_stage,$(BUILD)/5_route.odb,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(CONFIG),$(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.log)

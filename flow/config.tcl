@@ -70,8 +70,11 @@ set channel_bc_share 0.07
 set side_strip 20.0
 set macro_halo 4.0
 set gap_blockage_depth 20.0
+# The rows' top edges sit just above a global-route grid line (6.9 um). Row A's pins are on its
+# top edge, and with that edge 1.09 um above the line the route overflowed by 353 units in the
+# tiles along it; at 0.41 um it overflowed by 48 over the whole die (runs/full-3.rst).
 set macro_top_pitch 6.9
-set macro_top_offset 0.8
+set macro_top_offset 0.4
 
 # Row orientations, south to north (reasons in floorplan.tcl)
 set row_orientation {a MX b R0 c MX}
@@ -95,10 +98,11 @@ set met5_strap_width 1.6
 set met5_strap_pitch 60.0
 
 # Placement
-# At 0.6 the north half stays sparse (3 to 14% placed density against 51 to 53% in the south
-# band and channel AB), but the wires are shorter: the global route trial overflowed by 63,800
-# with 853,000 units of demand, against 116,300 and 982,000 at 0.45 with every band near 44%.
-set place_density 0.60
+# Global placement packs cells up to its target density. At 0.60, chosen when the core was sized
+# for 44%, the middle of the 24% core filled to the target while its sides stayed empty, and the
+# global route trial overflowed by 2,940. At 0.40 the cells spread over the bands and the trial
+# overflowed by 291 for the same wirelength and placed timing (runs/route-5.rst).
+set place_density 0.40
 set fanout_limit 32
 set fanout_buffer sky130_fd_sc_hd__buf_4
 set scan_chains 8
@@ -115,7 +119,9 @@ set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_s
 
 # Clock trees
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+# The trees span the whole die, so the larger buffers are used: with clkbuf_8 and clkbuf_16 the
+# latest clk_core sink came 0.2 ns earlier at ss than with clkbuf_4 and clkbuf_8.
+set cts_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Routing layers: signals stay on met1 to met4, the grid uses met4 and met5
 set signal_layers met1-met4

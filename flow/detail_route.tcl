@@ -13,8 +13,8 @@ global_connect
 check_placement -verbose
 
 # The iterations are capped so that a route that does not converge still ends with a database
-# and its violation report within the session.
-detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 3 -verbose 1
+# and its violation report. A route that converges ends at zero violations well before the cap.
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 30 -verbose 1
 check_antennas -report_file $build_dir/5_2_route_antenna.rpt
 
 write_db $build_dir/5_route.odb

@@ -143,9 +143,9 @@ proc onto_track {coordinate offset pitch track_offset} {
     return [expr {round(($coordinate + $shift) * 1000) / 1000.0}]
 }
 
-# Rows are spread evenly between the side strips. Each top edge is set close to 0.8 um above a
-# multiple of 6.9 um, since SRAM rows at other offsets overflowed in global routing, and then
-# moved up by less than a met3 pitch so that the side pins land on met3 tracks.
+# Rows are spread evenly between the side strips. Each top edge is set about 0.4 um above a
+# multiple of 6.9 um and then moved up by less than a met3 pitch, so that the side pins land on
+# met3 tracks.
 proc place_row {names orientation bottom} {
     global core_x0 core_width side_strip macro_top_pitch macro_top_offset
     set block [ord::get_db_block]

@@ -26,14 +26,22 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion -congestion_iterations 10 -verbose
 estimate_parasitics -global_routing
 
-# No timing repair here. On this route repair_design in incremental mode made no progress in
-# 6 minutes (its first pass over 64,033 nets), as on the first full pass, so setup and hold are
-# judged on the routed, extracted layout, which the ECO stage (make eco) repairs in both modes.
+# Timing repair on global-route parasitics
+# Each repair moves cells, so the nets that legalization touched are routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_design.rpt
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
 
 # Antennas
-# Not repaired in this pass. repair_antennas found 2,408 violations, put in 957 jumpers and 7,036
-# diodes, and the reroute of their nets had not ended after 12 minutes, as on the first full
-# pass, so the violations are left for check_antennas and sign-off to count.
+# Diodes and layer changes go in now, on the global route, since each later round costs another
+# detailed route. The margin of 30% leaves room for the detailed router's detours.
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 write_db $build_dir/5_1_grt.odb
