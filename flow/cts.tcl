@@ -129,6 +129,17 @@ foreach entry $macro_clock_pins {
 }
 detailed_placement
 
+# Gated branches
+# The tree builder leaves the registers behind clock gates up to 0.6 ns earlier than the ungated
+# ones at ss, which is most of the skew. Each early gate gets clock buffers ahead of its clock
+# pin until its registers' median arrival is within one buffer delay of the ungated registers'.
+source [file dirname [info script]]/clock_balance.tcl
+estimate_parasitics -placement
+foreach clock [all_clocks] {
+    balance_clock [get_name $clock] sky130_fd_sc_hd__clkbuf_2 0.12 6
+}
+detailed_placement
+
 # Port budgets count from the mean arrival at the registers, which exists only now
 set ::clock_tree_built 1
 read_sdc $func_sdc
