@@ -114,7 +114,12 @@ scan-check: final
 clock-tree-check: final
 	CLOCK_TREE_DB=$(BUILD)/6_final.odb CLOCK_TREE_OUT=$(BUILD)/clock_tree_check $(OPENROAD) scripts/clock_tree_check.tcl
 
-own-checks: xcheck proof scan-check clock-tree-check check-floorplan
+# Scan flop D pins that the shift constraints leave out of hold, proved on the final layout
+.PHONY: shift-capture-check
+shift-capture-check: final
+	SHIFT_CAPTURE_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/shift_capture_check.tcl
+
+own-checks: xcheck proof scan-check clock-tree-check shift-capture-check check-floorplan
 
 # Supply feed points for IR drop, regenerated from the final layout (committed, see the file's header)
 power-sources: final

@@ -72,3 +72,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set_output_delay {*}$outside($clock) -max $budget [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside($clock) -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
+
+# Scan flop D pins
+# Hold is not checked from a register into the D pin of a scan flop, because scan_en holds every
+# SCE pin at 1 here, so each flop loads SCD and no D path carries data. Most of these paths are
+# clock crossings, timed only because the five clocks are one in this mode. Paths from the ports
+# and the shift paths into SCD keep their checks. scripts/shift_capture_check.tcl proves for every
+# pin named here that its flop selects SCD while scan_en is high.
+set_false_path -hold -from [all_registers -clock_pins] -to [get_pins *_reg/D]

@@ -244,6 +244,16 @@ In shift the tester drives all five clock pins with one 25 MHz clock, in phase, 
 and bypasses the reset synchronizers, so ``rst_n`` then reaches every flop straight from the pin.
 In functional use ``test_mode`` and ``scan_en`` must be held at 0.
 
+The shift constraints do not check hold from a register into the ``D`` pin of a scan flop,
+because every flop loads ``SCD`` while ``scan_en`` is 1 and those paths carry no data. Most of
+them are crossings between the five domains, which shift mode times only because the clocks are
+one. The shift paths into ``SCD`` and the paths from the ports keep their checks.
+``make shift-capture-check`` proves on the final layout that every pin named is the ``D`` pin of
+a scan flop whose ``SCE`` is driven from ``scan_en`` through buffers and inverters with the same
+polarity. Note that a capture cycle with every clock pulsed at once is timed in neither mode.
+The crossings then miss hold by up to 3.9 ns at ss on the present layout, so pattern generation
+must pulse one domain at a time in capture or mask every flop that captures across domains.
+
 SRAM estimates
 --------------
 
