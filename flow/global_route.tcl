@@ -27,16 +27,17 @@ global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_co
 estimate_parasitics -global_routing
 
 # Timing repair on global-route parasitics
-# Each repair moves cells, so the nets that legalization touched are routed again.
+# Each repair moves cells, so the nets that legalization touched are routed again. The route keeps
+# some overflow, so the incremental router has to be allowed to end with it (GRT-0232 otherwise).
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_design.rpt
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
 
 # Antennas
 # Diodes and layer changes go in now, on the global route, since each later round costs another
