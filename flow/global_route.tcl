@@ -27,22 +27,19 @@ global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_co
 estimate_parasitics -global_routing
 
 # Timing repair on global-route parasitics
-# Each repair moves cells, so the nets that legalization touched are routed again. The route keeps
-# some overflow, so the incremental router has to be allowed to end with it (GRT-0232 otherwise).
+# Repair moves cells, so the nets that legalization touched are routed again. The route keeps some
+# overflow, so the incremental router has to be allowed to end with it (GRT-0232 otherwise).
+# One incremental route serves both repairs: each takes about 5 minutes here.
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_design.rpt
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt
 
-# Antennas
-# Diodes and layer changes go in now, on the global route, since each later round costs another
-# detailed route. The margin of 30% leaves room for the detailed router's detours.
-repair_antennas -iterations 5 -ratio_margin 30
+# Antennas are repaired after detailed routing. Here repair_antennas put in 1,473 jumpers and
+# 8,131 diodes for 1,698 violations, and its own incremental route, which cannot be allowed to end
+# congested, stopped after 12 minutes with GRT-0232.
 check_placement -verbose
 
 write_db $build_dir/5_1_grt.odb

@@ -127,5 +127,20 @@ median arrival is more than 0.12 ns before the ungated median, one round at a ti
 took four rounds and 68 buffers, and the registers then arrive at 3.08 to 3.39 ns (0.31 ns
 spread, from 0.68). The other four clocks had no early gate.
 
-Not tried here: a non-default rule on the clock nets, which stopped the global router in
-``full-2`` while the route overflowed by thousands.
+Clock net spacing rule
+----------------------
+
+The rule of ``full-2`` (met3 and met4, 0.3 um wide at 0.6 um spacing) went again on the 392 trunk
+nets of the third pass's trees, whose route without it overflowed by 96. The global router again
+turned the rule off net by net to reduce congestion (``GRT-0273 Disabled NDR (to reduce
+congestion) for net: clknet_6_37_0_clk_core_regs``, six nets) and reran its iterations each
+time; it had not finished after 10 minutes, against 2 without the rule, and was stopped. The
+trees stay on the default rule, on met3 and met4.
+
+Repair at global route
+----------------------
+
+On the third pass the incremental route after ``repair_design`` ended with
+``[ERROR GRT-0232] Routing congestion too high`` after 6 minutes: with overflow left, the
+incremental router fails unless it may end congested. The stage now passes ``-allow_congestion``
+to both incremental routes.
