@@ -103,12 +103,6 @@ set met5_strap_pitch 60.0
 # global route trial overflowed by 2,940. At 0.40 the cells spread over the bands and the trial
 # overflowed by 291 for the same wirelength and placed timing (runs/route-5.rst).
 set place_density 0.40
-
-# Every cell keeps two sites free on each side through placement and every later legalization.
-# Without it the third pass's detailed route began with 45,137 met1 shorts, nearly all between
-# signal nets where cells stood side by side. The padding also keeps conb_1 off its neighbours
-# (npc.2).
-set cell_padding 2
 set fanout_limit 32
 set fanout_buffer sky130_fd_sc_hd__buf_4
 set scan_chains 8

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-set_placement_padding -global -left $cell_padding -right $cell_padding
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
     -apply_ndr none
 set_propagated_clock [all_clocks]

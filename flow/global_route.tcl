@@ -22,7 +22,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -global -left $cell_padding -right $cell_padding
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion -congestion_iterations 10 -verbose
 estimate_parasitics -global_routing
 

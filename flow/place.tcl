@@ -20,7 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # route below sets them. We place for wirelength: the timing-driven mode spent 15 minutes on
 # each of its two reweighting passes here, nearly all in its own repair and rebuffering, which
 # repair_design and repair_timing below redo anyway.
-set_placement_padding -global -left $cell_padding -right $cell_padding
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 buffer_ports -inputs -outputs
 
 # Clock and high-fanout nets are marked special while the placer and the repairs run. Every
