@@ -60,10 +60,16 @@ global-route: cts
 route: global-route
 	$(call run_stage,$(BUILD)/5_route.odb,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(CONFIG),$(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.log)
 
-# Timing ECO on the routed database: extracted parasitics, repair in both modes, incremental route.
-# It is not yet in the chain to final: its output has not been judged on a clean route.
+# Timing ECO on the routed database, one mode to a session: the scan shift hold repair with the
+# extraction, then the functional repair, detailed route and antenna rounds, then the shift slack
+# of the result. It is not yet in the chain to final: its output has not been judged on a clean
+# route.
+ECO_SCRIPTS := flow/eco_common.tcl $(CONFIG) $(SDC)
+
 eco: route
-	$(call run_stage,$(BUILD)/5_3_eco.odb,$(BUILD)/5_route.odb flow/eco.tcl $(CONFIG) $(SDC),$(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco.log)
+	$(call run_stage,$(BUILD)/5_3_eco_shift.odb,$(BUILD)/5_route.odb flow/eco_shift.tcl $(ECO_SCRIPTS),$(OPENROAD) flow/eco_shift.tcl,$(BUILD)/5_3_eco_shift.log)
+	$(call run_stage,$(BUILD)/5_3_eco.odb,$(BUILD)/5_3_eco_shift.odb flow/eco.tcl $(ECO_SCRIPTS),$(OPENROAD) flow/eco.tcl,$(BUILD)/5_3_eco.log)
+	$(call run_stage,$(BUILD)/5_3_eco_shift.rpt,$(BUILD)/5_3_eco.odb flow/eco_shift_check.tcl $(ECO_SCRIPTS),$(OPENROAD) flow/eco_shift_check.tcl,$(BUILD)/5_3_eco_shift_check.log)
 
 KIT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
             $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef

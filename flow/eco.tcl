@@ -1,110 +1,75 @@
-# Timing ECO on the routed design: extracted parasitics, repair in both modes, incremental route
+# Timing ECO, second step: functional repair on extracted parasitics, incremental route
 source [file dirname [info script]]/config.tcl
+source [file dirname [info script]]/eco_common.tcl
 set_thread_count $route_threads
 
 read_views
-read_db $build_dir/5_route.odb
-set ::clock_tree_built 1
+read_db $build_dir/5_3_eco_shift.odb
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Extraction
-# Each corner gets the kit's rules for its own process corner.
-set rcx_rules(ss_100C_1v60) $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set rcx_rules(tt_025C_1v80) $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-set rcx_rules(ff_n40C_1v95) $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-proc extract_all {} {
-    global corners rcx_rules build_dir
-    foreach corner $corners {
-        extract_parasitics -ext_model_file $rcx_rules($corner)
-        write_spef $build_dir/eco_$corner.spef
-    }
-    foreach corner $corners {
-        read_spef -corner $corner $build_dir/eco_$corner.spef
-    }
+# Parasitics from the routed design
+# Nets that the shift step touched keep their old values until the final extraction.
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_3_eco_$corner.spef
 }
 
-proc slack_summary {label} {
-    global slow_corner fast_corner
-    puts [format "%s: setup ss %.3f, hold ss %.3f, hold ff %.3f" $label \
-        [worst_slack -max -corner $slow_corner] [worst_slack -min -corner $slow_corner] \
-        [worst_slack -min -corner $fast_corner]]
-}
-
+# Functional constraints
+# The test controls are held low, as in sign-off, because the shift step has already repaired
+# the scan paths under their own constraints.
+set ::clock_tree_built 1
+set env(HOLD_TEST_CONTROLS) 1
 read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-extract_all
 slack_summary "func before"
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
-slack_summary "shift before"
 
 # Repair
-# Cells already placed are locked, so only new and resized cells move in legalization. Fillers
-# come out first to make room and go back after.
+# Nets that the repair adds or changes carry no parasitics until the final extraction (EST-0027),
+# so the slack printed after the repair is optimistic on them.
 remove_fillers
-global_route -start_incremental
-set placed {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
-    }
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+global_route -start_incremental -allow_congestion
+set before [cell_states]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $hold_margin
+legalize_changes $before
+global_route -end_incremental -allow_congestion
+slack_summary "func after repair"
 
-foreach inst $placed {
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $placed {
-    $inst setPlacementStatus PLACED
-}
-
-# Nets of changed cells lose their wires and are routed again
-set touched [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched $net 1
-        }
-    }
-}
-puts "eco: [dict size $touched] nets to route again"
-foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
+# Fill and detailed route
 filler_placement $fill_masters
 global_connect
-detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -verbose 1
+check_placement -verbose
+detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1
+
+# Antennas
+# Rerouted nets can break the antenna rules again. Diodes need room, so the fill comes out for
+# each round and goes back before the router runs.
+for {set round 1} {$round <= 3} {incr round} {
+    if {[check_antennas] == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas -iterations 5
+    filler_placement $fill_masters
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1
+}
 check_antennas -report_file $build_dir/5_3_eco_antenna.rpt
 
 write_db $build_dir/5_3_eco.odb
 
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-extract_all
+# Parasitics from the new route
+set rules_dir $env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner rules} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $build_dir/5_3_eco_routed_$corner.spef
+}
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_3_eco_routed_$corner.spef
+}
 slack_summary "func after"
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
-slack_summary "shift after"

@@ -144,3 +144,22 @@ On the third pass the incremental route after ``repair_design`` ended with
 ``[ERROR GRT-0232] Routing congestion too high`` after 6 minutes: with overflow left, the
 incremental router fails unless it may end congested. The stage now passes ``-allow_congestion``
 to both incremental routes.
+
+Router reserve
+--------------
+
+The first detailed iteration of the third pass had 45,137 met1 shorts. Routing the same trees
+globally with a larger pin-access reserve (met1 0.45, met2 0.35, met3 and met4 0.1) raised the
+overflow from 85 to 2,709 (met1 1,122, met2 683, met3 637, met4 267), so the reserve stays at
+met1 0.25, met2 0.2, met3 and met4 0.05, and the detailed router has to find the room.
+
+Cell padding
+------------
+
+Two sites of padding on each side of every cell (``cell_padding``), in global placement and
+every legalization after it, is the other remedy for met1 crowding between neighbours. Its
+placement (``full-3p``, commit c8313aa) reached clk_core -0.205 ns at ss, placed, and its global
+route after the trees overflowed by 58, against 85 without padding. Its first detailed iteration
+ended with 89,845 violations (40,160 met1 shorts), against 93,471 (45,137) without padding. By
+then the unpadded route had come down to 927 after ten iterations, so the padded run was stopped
+and the padding taken out again.
