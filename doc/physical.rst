@@ -10,10 +10,11 @@ Outline
 -------
 
 The macros cover 2,469,928 um2: six 512x32 macros of 683.1 x 416.54 um and four 256x32 macros
-of 479.78 x 397.5 um. The core is sized so that the scan-inserted standard cells take 44% of the
-area that the macros leave free, at an aspect ratio of 1.33:1. The floorplan script measures the
-synthesized netlist, counting every flop at the area of its scan twin, adds 7.5% for the port,
-tree and repair buffers of placement, and divides by 0.44.
+of 479.78 x 397.5 um. The specification sizes the core so that the scan-inserted standard cells
+take 44% of the area that the macros leave free, at an aspect ratio of 1.33:1. The floorplan
+script measures the synthesized netlist, counting every flop at the area of its scan twin, adds
+7.5% for the port, tree and repair buffers of placement, and divides by the target utilization
+(``target_utilization``), 0.44 at first and 0.24 now, as explained below.
 
 For the first full netlist this gave 810,285 um2 of scan cells and 871,056 um2 once placed, so
 the free area is 1,979,700 um2 and the core 2,432.94 x 1,827.84 um (4.45 mm2). The plan's first
@@ -39,6 +40,11 @@ The flow therefore sizes the core for 24% (``target_utilization``), the utilizat
 the global route trial came nearest to clean (2,940 units, against 5,377 at 32%, *route-5*).
 This gives a core of 2,794.50 x 2,102.56 um. Global routing reserves 25% of met1, 20% of met2
 and 5% of met3 and met4. The 44% target and the outline that follows from it stay open.
+
+Global placement runs at a target density of 0.40 (``place_density``). The placer packs cells up
+to its target, and at 0.60, the value chosen for the 44% core, the middle of the 24% core filled
+to it while the sides stayed empty. At 0.40 the cells spread over the bands, and the global route
+trial overflows by 291 units (*route-5*).
 
 Units and their pins
 --------------------
@@ -138,10 +144,13 @@ write-back therefore travels round the state macro from channel BC to channel AB
 
 The macros in a row are spread evenly between side strips of 20 um. At 15 um the rows beside a
 macro were 11 um long after the halo and left cells more than 15 um from a tap. Each macro's top
-edge is set about 0.8 um above a multiple of 6.9 um, and then moved up by less than one met3
-pitch so that the side pins land on met3 tracks. A halo of 4 um surrounds each macro, and soft
-blockages 20 um deep keep logic out of the gap mouths, where global routing would otherwise
-overflow.
+edge is set about 0.4 um above a multiple of 6.9 um (``macro_top_offset``), the global router's
+tile, and then moved up by less than one met3 pitch so that the side pins land on met3 tracks. The
+offset matters along row A's top edge, where its SRAM pins lie. With that edge 1.09 um above the
+line the global route after the trees overflowed by 353 units, 260 of them in the row of tiles
+along it, and at 0.41 um by 48 over the whole die (*route-6*). A halo of 4 um surrounds each macro,
+and soft blockages 20 um deep keep logic out of the gap mouths, where global routing would
+otherwise overflow.
 
 Pins
 ----
@@ -180,12 +189,53 @@ its met4 supply bars. The straps run out to the die edge, where they form the bl
 Clock trees
 -----------
 
-Each of the five clocks has its own tree, built from its port with a ``clkbuf_16`` root. The SRAM
-clock pins hang on the register tree, so the macros are not clocked ahead of the flops that read
-them, and each reset synchronizer is clocked from a leaf of its own domain. Insertion delay must
-stay within 3.5 ns on ``clk_core`` and 4.0 ns on the other clocks, and skew within 0.7 ns in
-every domain. ``scripts/clock_tree_check.tcl`` measures both over every sink, macro clock pins
-included, at each corner and mode.
+Each of the five clocks has its own tree, built by the tree builder from its port with a
+``clkbuf_16`` root and ``clkbuf_8`` and ``clkbuf_16`` buffers over clustered sinks. The SRAM clock
+pins are taken off the clock nets before the trees are built and then hung on the nearest register
+leaf, so the macros are not clocked ahead of the flops that read them. Each reset synchronizer is
+clocked from a leaf of its own domain. The clock nets keep the default routing rule, because the
+global router turned a spacing rule off net by net and reran its iterations (``GRT-0273``,
+*route-6*).
+
+Insertion delay must stay within 3.5 ns on ``clk_core`` and 4.0 ns on the other clocks, and skew
+within 0.7 ns in every domain. ``scripts/clock_tree_check.tcl`` measures both over every sink,
+macro clock pins included, at each corner and mode, on the extracted parasitics of the final
+layout.
+
+The tree builder leaves the registers behind clock gates early, so ``flow/clock_balance.tcl`` then
+puts ``clkbuf_2`` buffers ahead of every clock gate whose registers' median arrival is more than
+0.12 ns before the ungated registers' median, round by round. The ``clk_core`` port is on the north
+edge, and its registers' centroid is at (1,550, 787) um, so the trunk crosses about 1.3 mm of die.
+On a trial placement with the third pass's tree settings (*route-6*, trial *c1*) the balancing took
+the ``clk_core`` registers from 2.71 to 3.39 ns to 3.08 to 3.39 ns at ss on placement estimates.
+The latest register is then 0.11 ns inside the insertion limit and the spread of 0.31 ns is 0.39 ns
+inside the skew limit, so insertion delay is the tighter of the two on that clock.
+
+Timing repair and routing
+-------------------------
+
+Timing is repaired after placement, after the clock trees, at global route and in the ECO stage. On
+the third full pass ``clk_core`` missed setup at ss by about 0.07 to 0.2 ns on estimated wires
+after placement. The clock tree stage repairs design rules, setup and hold on placement estimates,
+which left ``clk_core`` with a setup slack of 0.001 ns and a hold slack of 0.051 ns at ff. The
+global route stage repairs design rules, setup and hold again on the global route's parasitics and
+routes the changed nets in one incremental route. That route must be allowed to end with the
+overflow left by the first, or it stops with ``GRT-0232``. On the third pass the first route
+overflowed by 85 units (5,412 in the second), and after repair ``clk_core`` missed setup by 0.165
+ns at ss on three endpoints, with hold met.
+
+Detailed routing is capped at 30 iterations, so that a route that does not converge still ends with
+a database and its report. On the third pass the violations fell from 93,471 after the first
+iteration to 18,438 after the fourth and 507 after the eleventh. Antennas are repaired after
+detailed routing, in up to three rounds of ``repair_antennas`` and detailed routing while the
+router's own antenna check still fails. At global route the repair's own incremental route, which
+cannot end congested, stopped with ``GRT-0232``.
+
+The ECO stage (``make eco``) then works on the routed layout with extracted parasitics, in three
+sessions of one mode each, because the resizer saw only one mode's violations with both loaded. The
+first repairs hold in shift, the second repairs the functional mode and routes the changes with
+incremental global and detailed routing and the antenna rounds, and the third reports the shift
+slack of the result. The final database is written from the ECO's.
 
 Scan
 ----

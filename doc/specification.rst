@@ -483,9 +483,9 @@ of the ten macros, this is a core of 5.87 mm2, shaped at 1.33:1 and rounded to t
 grid: 2,794.50 x 2,102.56 um (5.88 mm2). Margins of 10.12 um on the west and east sides and
 10.88 um on the south and north sides give a die of 2,814.74 x 2,124.32 um (5.98 mm2).
 
-The macros leave 3,405,523 um2 free. The placed design fills 810,784 um2 of it (23.8%), which is
-the utilization that the floorplan check reports, and the design after clock tree synthesis and
-repair 867,995 um2 (25.5%).
+The macros leave 3,405,523 um2 free. The floorplan check reports the placed cells' share of it
+as the utilization (23.8% in the second full pass). After clock tree synthesis and repair the
+third pass holds 62,310 cells, which fill 25.6% of it.
 
 The target of 44% utilization is not met. At 44% no arrangement routes: the three macro rows
 overflowed global routing by 26,949 units at best (run records *route-1* to *route-3*), and units
@@ -495,13 +495,25 @@ gaps at 44% hold about half the tracks that the crossing needs. The core is ther
 the 24% at which the global route trial came nearest to clean (2,940 units, run record *route-5*),
 and the die exceeds the 4.45 mm2 that the 44% outline allows.
 
+Global placement packs the cells up to a target density, which is 0.40. At 0.60, the value chosen
+for the 44% core, the middle of the 24% core filled to the target while its sides stayed empty,
+and the crossing wires converged on the two middle gaps of row A. At 0.40 the cells spread over
+the bands, and the same route trial overflows by 291 units (run record *route-5*).
+
 Macro rows and bands
 ~~~~~~~~~~~~~~~~~~~~
 
 The macros stand in three full-width rows. The rows take 1,230.58 um of the core height (397.5
 um for row A, 416.54 um each for rows B and C), and the other 871.98 um is shared out between
-the four bands. Each row's top edge is then moved to about 0.8 um above a multiple of 6.9 um and
-onto a met3 track, so the bands as built differ slightly from their shares.
+the four bands. Each row's top edge is then set about 0.4 um above a multiple of 6.9 um, which is
+the global router's tile, and moved up by less than a met3 pitch onto the met3 track grid, so the
+bands as built differ slightly from their shares. The top edges end 0.41 um (row A), 0.55 um (row
+B) and 0.45 um (row C) above a tile line.
+
+The offset matters most for row A. It is mirrored, so the SRAM pins lie along its top edge, and
+the tile row that holds them carries every wire from those pins. With the edge 1.09 um above the
+line, the global route after the trees overflowed by 353 units, most of them in that tile row. At
+0.41 um it overflowed by 48 over the whole die (run record *route-6*).
 
 .. list-table::
    :header-rows: 1
@@ -510,34 +522,47 @@ onto a met3 track, so the bands as built differ slightly from their shares.
      - Share
      - Height (um)
      - Contents
+     - Cell density after the trees
    * - south band
      - 40%
-     - 351.71
+     - 351.03
      - CAN and Ethernet front ends
+     - 31.4%
    * - row A, MX
      -
-     - 397.50 (y 362.59 to 760.09)
+     - 397.50 (y 361.91 to 759.41)
      - filter banks 0 to 3
+     - 37.1%
    * - channel AB
      - 48%
-     - 417.82
+     - 418.50
      - arbiter, filter compare, release stage, CAN queues, buffer
+     - 30.9%
    * - row B, R0
      -
      - 416.54 (y 1,177.91 to 1,594.45)
      - state 0, state 1, payload 0
+     - 18.1%
    * - channel BC
      - 7%
-     - 60.14
+     - 59.46
      - supervision, payload read muxes
+     - 3.0%
    * - row C, MX
      -
-     - 416.54 (y 1,654.59 to 2,071.13)
+     - 416.54 (y 1,653.91 to 2,070.45)
      - configuration 0, configuration 1, payload 1
+     - 3.7%
    * - north band
      - rest (5%)
-     - 42.31
+     - 42.99
      - AHB slave, registers and counters, switch transmit
+     - 1.2%
+
+The densities are those of the third full pass after clock tree synthesis and repair, and for a
+macro row they count the cells in its gaps. Most of the logic sits in the south band, row A's
+gaps and channel AB, beside the pins and macro faces that it uses, and the fullest of them stays
+well under the 65% that a band may reach.
 
 The macros of a row are spread evenly between side strips of 20 um, so a gap is the core width
 less the strips, the macros and one met4 pitch (by which a macro may move to reach its track),
@@ -553,13 +578,13 @@ Outline and pins. The power grid is in *Physical design*, section Power grid.
 Clock trees
 -----------
 
-Every clock has its own tree, rooted at its pin with a ``clkbuf_16`` and built of ``clkbuf_4`` and
-``clkbuf_8`` as an H-tree over clustered sinks. Repair later upsizes many tree buffers, so 765 of
-those on ``clk_core`` are ``clkbuf_16`` in the present layout. ``clk_core`` is built in two parts
-from its pin: a small tree to the 98 clock gates, and a register tree to the 7,556 flops that are
-not gated. Each gated clock then has a tree of its own below its gate. The table gives the trees
-of the present layout after clock tree synthesis and repair, counted from each pin through tree
-buffers and clock gates.
+Every clock has its own tree, rooted at its pin with a ``clkbuf_16`` and built of ``clkbuf_8`` and
+``clkbuf_16`` as an H-tree over clustered sinks. The trees span the whole die, and with these
+buffers the latest ``clk_core`` sink comes about 0.2 ns earlier at ss than with ``clkbuf_4`` and
+``clkbuf_8`` (3.39 against 3.60 ns on placement estimates, run record *route-6*). ``clk_core`` is
+built in two parts from its pin: a small tree to the 98 clock gates, and a register tree to the
+7,556 flops that are not gated. Each gated clock then has a tree of its own below its gate. The
+table counts the sinks of each clock from its pin through tree buffers and clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -568,50 +593,55 @@ buffers and clock gates.
      - Flops
      - Clock gates
      - SRAM clock pins
-     - Tree buffers
-     - Buffers from pin to flop
    * - ``clk_core``
      - 13,006
      - 98
      - 20
-     - 1,847
-     - 6 to 8
    * - ``clk_fab``
      - 275
      - 0
      - 0
-     - 54
-     - 5
    * - ``clk_can``
      - 2,664
      - 0
      - 0
-     - 273
-     - 5
    * - ``rx_clk0``
      - 353
      - 0
      - 0
-     - 50
-     - 3
    * - ``rx_clk1``
      - 353
      - 0
      - 0
-     - 46
-     - 3
+
+Most of the ``clk_core`` delay is the trunk. The pin is on the north edge, and the registers'
+centroid is at (1,550, 787) um, about 1.3 mm further south. On trial *c1* of run record *route-6*
+(the third pass's tree settings on a trial placement) the first register was clocked 2.7 ns after
+the pin.
+
+The tree builder leaves the registers behind clock gates early. On trial *c1* about 1,300 registers
+behind the gates of the release places and the CAN queue entries were clocked at 2.7 to 2.8 ns at
+ss, and the ungated registers at 3.2 to 3.3 ns. After the trees are built,
+``flow/clock_balance.tcl`` therefore puts a ``clkbuf_2`` ahead of the clock pin of every gate whose
+registers' median arrival is more than 0.12 ns before the ungated registers' median, and repeats
+this round by round, for up to six rounds, until no gate is that early. On *c1* this moved the
+``clk_core`` registers from 2.71 to 3.39 ns to 3.08 to 3.39 ns at ss on placement estimates, so
+their spread fell from 0.68 to 0.31 ns and the latest stayed where it was. On the third full pass
+two rounds delayed 56 and then 23 gates of ``clk_core``, and the other clocks had no early gate.
 
 The 20 SRAM clock pins are taken off their net before the trees are built and then joined to the
 register tree, so that a macro is not clocked ahead of the flops that read it. Each pin goes on
-the register leaf with the nearest pin. Within 200 um it joins that leaf's net (11 pins, 14 to 198
-um away). Further away it gets a buffer of its own beside the leaf's buffer, fed from the same net
-as that buffer (9 pins, 246 to 996 um away), so the long wire loads neither the leaf's flops nor
-the level above.
+the register leaf with the nearest pin. Within 200 um it joins that leaf's net. Further away it
+gets a buffer of its own beside the leaf's buffer, fed from the same net as that buffer, so the
+long wire loads neither the leaf's flops nor the level above.
 
-Clock nets route on met3 and met4. The nets that drive tree buffers carry the long runs, and they
-get a rule of 0.3 um width and 0.6 um spacing on both layers against coupling (616 nets in the
-present layout). The leaf nets keep the default rule. Insertion delay and skew must stay within
-the limits of *Physical design*, section Clock trees.
+Clock nets route on met3 and met4 with the default rule. A rule of 0.3 um width and 0.6 um spacing
+on the nets that drive tree buffers was tried in the second full pass and again on the third pass's
+trees, and each time the global router turned it off net by net to relieve congestion
+(``GRT-0273``) and ran its iterations again, without finishing (run record *route-6*).
+
+Insertion delay and skew must stay within the limits of *Physical design*, section Clock trees.
+``scripts/clock_tree_check.tcl`` measures them on the extracted parasitics of the final layout.
 
 Scan
 ----
@@ -619,8 +649,8 @@ Scan
 Every flop is replaced by its scan twin before global placement, so 16,651 flops are scan flops,
 on 8 chains. ``scan_out`` is tied low in the RTL, and the chains are stitched after global
 placement. Each domain's flops are ordered along a serpentine through horizontal strips and cut
-into runs of equal length, so no chain mixes clock domains. No chain ends on a synchronizer's
-first stage. The lengths are those of the present layout.
+into runs of equal length, so no chain mixes clock domains and the lengths follow from the flop
+count of each domain. No chain ends on a synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
@@ -655,3 +685,9 @@ first stage. The lengths are those of the present layout.
 
 ``test_mode`` drives the clock gates' test enable and bypasses the reset synchronizers. In shift
 every clock pin carries the 25 MHz shift clock, with ``scan_en`` and ``test_mode`` at 1.
+
+The shift constraints do not check hold from a register into the ``D`` pin of a scan flop, since
+``scan_en`` selects ``SCD`` in every flop and those paths carry no data in shift.
+``scripts/shift_capture_check.tcl`` (``make shift-capture-check``) proves on the final layout that
+every pin left out is such a ``D`` pin. *Integration notes*, section Scan and test mode, gives
+what this means for capture.
