@@ -39,15 +39,17 @@ global_route -end_incremental -allow_congestion
 slack_summary "func after repair"
 
 # Fill and detailed route
+# Capped so that the stage ends within a session. The router starts from the routed design, so its
+# iterations work on the changed nets and on what the route stage left.
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 6 -verbose 1
 
 # Antennas
 # Rerouted nets can break the antenna rules again. Diodes need room, so the fill comes out for
 # each round and goes back before the router runs.
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
     if {[check_antennas] == 0} {
         break
     }
@@ -56,7 +58,7 @@ for {set round 1} {$round <= 3} {incr round} {
     filler_placement $fill_masters
     global_connect
     check_placement -verbose
-    detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1
+    detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 3 -verbose 1
 }
 check_antennas -report_file $build_dir/5_3_eco_antenna.rpt
 
