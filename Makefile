@@ -62,7 +62,8 @@ route: global-route
 
 # Timing ECO on the routed database, one mode to a session: the scan shift hold repair with the
 # extraction, then the functional repair, detailed route and antenna rounds, then the shift slack
-# of the result
+# of the result. It is not in the chain to final: it has not run on a routed layout, and its
+# detailed route would route the whole design again (see flow/detail_route.tcl).
 ECO_SCRIPTS := flow/eco_common.tcl $(CONFIG) $(SDC)
 
 eco: route
@@ -77,8 +78,8 @@ LAYOUTS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
             $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 
-final: eco
-	$(call run_stage,$(BUILD)/6_final.odb,$(BUILD)/5_3_eco.odb flow/final.tcl $(CONFIG),$(OPENROAD) flow/final.tcl,$(BUILD)/6_final.log)
+final: route
+	$(call run_stage,$(BUILD)/6_final.odb,$(BUILD)/5_route.odb flow/final.tcl $(CONFIG),$(OPENROAD) flow/final.tcl,$(BUILD)/6_final.log)
 	$(call run_stage,$(BUILD)/6_final.gds,$(BUILD)/6_final.odb flow/def2gds.py,klayout -zz -r flow/def2gds.py -rd def_file=$(BUILD)/6_final.def -rd gds=$(BUILD)/6_final.gds -rd lefs="$(KIT_LEFS) $(abspath $(filter %.lef,$(MACRO_VIEWS)))" -rd layouts="$(LAYOUTS)" -rd layer_map=$(LAYER_MAP),$(BUILD)/6_final_gds.log)
 
 views: views-layout views-timing views-sdc views-check

@@ -13,21 +13,13 @@ global_connect
 check_placement -verbose
 
 # The iterations are capped so that the stage ends within a session. Uncapped, the third pass
-# came down from 93,471 violations to 254 in 13 iterations and 75 minutes, and each further
-# iteration took 5 to 7 minutes for a fifth of what was left. The ECO stage routes again and
-# takes up what is left here.
-detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 12 -verbose 1
+# came down from 93,471 violations to 927 in 10 iterations and 55 minutes, and each further
+# iteration took 5 to 7 minutes for a fifth to a third of what was left.
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 9 -verbose 1
 
-# Antennas
-# The router's own check decides. Each round puts diodes beside the failing gate pins, in room
-# that the fill gives up, and routes again, which reroutes only around the changes.
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-    remove_fillers
-    repair_antennas -ratio_margin 10
-    filler_placement $fill_masters
-    global_connect
-    detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 4 -verbose 1
-}
+# Antennas are counted, not repaired. A second detailed_route in the same session after
+# repair_antennas (7,166 diodes) routed the whole design again from its guides, and its first
+# iteration ended with 103,239 violations against 254 before it.
 check_antennas -report_file $build_dir/5_2_route_antenna.rpt
 
 write_db $build_dir/5_route.odb

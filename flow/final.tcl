@@ -3,7 +3,7 @@ source [file dirname [info script]]/config.tcl
 set_thread_count $threads
 
 read_views
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_route.odb
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
