@@ -184,6 +184,36 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - not read
      - 24.0%
+   * - ``route-6`` (``x1``, row A at 0.41 um)
+     - c29e5c9
+     - trees, global route
+     - not read
+     - not read
+     - not read
+     - 353 after the trees; 48 with row A's top edge 0.41 um above a tile line
+     - not run
+     - 63,331 after the trees
+     - 25.7%
+   * - ``full-3``
+     - 6fdab84 to cae80ec
+     - detailed route (10 iterations), GDS, sign-off
+     - -0.165 at global route
+     - -0.17
+     - +0.043 at global route
+     - 85 after the trees
+     - 927 router violations after 10 iterations (first route); sign-off in ``full-3.rst``
+     - 59,318 placed, 62,310 after the trees
+     - 24.0%
+   * - ``full-3p``
+     - c8313aa
+     - first detailed iteration
+     - -0.205 placed
+     - -0.44
+     - not read
+     - 58 after the trees (cell padding of two sites)
+     - 89,845 after the first iteration (93,471 without padding); stopped
+     - not read
+     - not read
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -209,5 +239,10 @@ Records
   DMA bundle moved north; the core is sized for 24%; a lower target density cuts the overflow
 - ``full-2.rst``: the second full pass at 24%, what was taken out and why, the congestion's
   cause and the shift-mode hold path class
+- ``route-6.rst``: trials for the third pass: SRAM pin-edge offset against the global-route
+  tiles, target density, tree buffers, clock gate balancing, clock spacing rule, router reserve
+  and cell padding
+- ``full-3.rst``: the third full pass from a clean checkout, its detailed route convergence, the
+  antenna rounds that routed the design again, and its sign-off run
 - ``bench-1.rst``: the decision rate of the workload run
 - ``mutants-1.rst``: the mutant check on the RTL as Yosys reads it

@@ -32,11 +32,11 @@ trees and the global route since 0d8cec6.
        ``GRT-0232`` after 12 minutes and 8,131 diodes); one incremental route for both repairs
      - global route
    * - 3e228a9
-     - detailed route capped at 13 iterations
+     - detailed route capped at 13 iterations, two antenna rounds of 5
      - detailed route
-   * - (see below)
-     - ECO stage in the chain
-     - from the ECO
+   * - cae80ec
+     - detailed route capped at 10 iterations, no antenna rounds, ECO stage out of the chain
+     - from the detailed route
 
 Stages
 ------
@@ -71,5 +71,18 @@ left, because the remaining violations sit in few places and keep few threads bu
 after the thirteenth were met1 spacing (143) and shorts (90) and a few on met2 and met3. At that
 rate the cap of 30 would have ended near 06:45, and each of the antenna rounds that follow would
 have run its own 30 iterations on the same stubborn violations. The run was stopped and the stage
-capped at 13 iterations, with two antenna rounds of 5; the ECO stage's route takes up what is
-left.
+capped at 13 iterations, with two antenna rounds of 5 iterations each, and the ECO stage joined the
+chain to take up what was left.
+
+The second detailed route (commit 3e228a9) repeated the first exactly, thread count and all
+(93,471 after the first iteration, 254 after the thirteenth). ``check_antennas`` then found 1,860
+nets and 2,731 pins over the antenna rules, and ``repair_antennas`` put in 7,166 diodes. The
+``detailed_route`` that followed in the same session did not route around the changes: it read
+the guides again, redid pin access and track assignment, and its first iteration ended at 90%
+with 103,239 violations, more than the first route's. Two such rounds and the ECO stage's own
+route would have left thousands of violations and ended after the session, so the run was
+stopped again. The route stage now ends after 10 iterations (927 violations in the first route),
+counts the antenna violations without repairing them, and the ECO stage is out of the chain.
+Antenna repair has to come back on the global route, where ``repair_antennas -allow_congestion``
+lets its incremental route end with the overflow that is left (the option was missed when it
+stopped with ``GRT-0232``).
