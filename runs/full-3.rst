@@ -85,4 +85,17 @@ stopped again. The route stage now ends after 10 iterations (927 violations in t
 counts the antenna violations without repairing them, and the ECO stage is out of the chain.
 Antenna repair has to come back on the global route, where ``repair_antennas -allow_congestion``
 lets its incremental route end with the overflow that is left (the option was missed when it
-stopped with ``GRT-0232``).
+stopped with ``GRT-0232``). A trial on this pass's global-route database, at 3 threads, shows it
+works there: in 2.5 minutes and five rounds it took the router's count from 2,659 antenna
+violations to 11, with 1,670 jumpers and 8,440 diodes::
+
+   [INFO GRT-0012] Found 2659 antenna violations.
+   [INFO GRT-0302] Inserted 1513 jumpers for 1247 nets.
+   [INFO GRT-0015] Inserted 7678 diodes.
+   [INFO GRT-0012] Found 220 antenna violations.
+   ...
+   [INFO GRT-0012] Found 13 antenna violations.
+   [INFO GRT-0015] Inserted 87 diodes.
+
+Whether the detailed route converges as well with those cells in place is not known; it was not
+run in this session.
