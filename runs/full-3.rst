@@ -99,3 +99,110 @@ violations to 11, with 1,670 jumpers and 8,440 diodes::
 
 Whether the detailed route converges as well with those cells in place is not known; it was not
 run in this session.
+
+Sign-off and the project's checks
+---------------------------------
+
+After the route, make wrote the final database and the GDS. To end within the session,
+``make signoff`` was then stopped and its remaining steps started side by side on the same
+build: ``make power-sources`` (280 feed points on VDD, 276 on VSS, unchanged), the whole
+``signoff run`` and the release run (``--release``), ``make views`` and ``make -j2 own-checks``.
+
+.. list-table:: Sign-off on full-3 against full-2
+   :header-rows: 1
+
+   * - Check
+     - ``full-2``
+     - ``full-3``
+   * - routing (router's checker)
+     - 35,911 markers
+     - 885 markers (402 met1 spacing, 396 met1 shorts, 48 met2 shorts, 27 met2 spacing, 11 mcon,
+       1 met3) and 173 shorts, most at the south mouth of row A's middle gap
+   * - antenna
+     - 1,675 nets
+     - 1,860 nets (not repaired)
+   * - drc (KLayout deck)
+     - 16,023 markers
+     - 362 markers (295 m1.2, 19 m2.2, 15 npc.2, 12 ct.2, 12 m1.1, 9 m1.7)
+   * - lvs
+     - 1,025 shorts, 2,165 SRAM-edge touches
+     - 40 shorts, no SRAM touch
+   * - slack, setup at ss (func)
+     - -14.34 ns
+     - -7.491 ns (3,283 endpoints)
+   * - slack, hold (func, ss / ff)
+     - -0.541 / -0.242 ns
+     - -0.376 / -0.124 ns
+   * - slack, hold (shift, ss / ff)
+     - -3.887 / -1.421 ns
+     - -0.344 / -0.122 ns (scan chain paths into ``SCD``)
+   * - recovery and removal
+     - pass
+     - pass at every corner and mode
+   * - clocks
+     - 32 pins over 150 ps at tt, port skew 1.453 ns
+     - 78 pins over 150 ps at tt (worst 311.76 ps), port skew 0.590 ns (limit 0.5)
+   * - electrical, ss
+     - 34,551 slew, 2,547 capacitance
+     - 29,775 slew (worst 4.819 ns), 1,724 capacitance
+   * - IR drop
+     - 0.58% / 0.55%
+     - 0.56% / 0.52% (pass)
+   * - rtl
+     - pass
+     - pass
+
+The whole run ends ``SIGNOFF FAIL sennar_gfw (not signed off): 20 passed; failed: record; open:
+routing, antenna, drc, lvs, slack, clocks, electrical, goals``. The record check failed because
+``runs/signoff.csv`` still held the second pass's figures; it now holds this run's (setup
+-7.491 ns, hold -0.376 ns, 170.79 mW, 7.02 m of wire, 16,068 excepted endpoints from the shift
+exception). The release run on the same build ends ``SIGNOFF FAIL`` on the same eight open checks
+and record. Recovery passes with 6.098 ns at ss and removal with 0.177 ns at ff, the worst on the
+Ethernet receive reset tree (``u_eth1.u_line_reset.released_reg`` to ``u_eth1.rx_toggle_reg``).
+The goals check passes two of three items; the die area (5.98 mm2 against 4.45) is pending.
+
+Timing on the extracted route is far from the global route's figures. The worst setup path at
+ss runs from ``g_can_rx[1].u_can_rx.u_fifo.rd_data[17]_reg`` through the arbiter into
+``u_filter.g_bank[3].u_bank.macro/addr1[1]``, and one ``a211oi_4`` on it drives a net with
+3.6 ns of slew::
+
+   ^ _60098_/Y (sky130_fd_sc_hd__a211oi_4)    slew 3.6460   delay 2.9897
+   ^ _60434_/Y (sky130_fd_sc_hd__inv_2)       slew 1.5720   delay 1.3470
+   ^ u_filter.g_bank[3].u_bank.macro/addr1[1]                arrival 25.4559
+     u_filter.g_bank[3].u_bank.macro/clk1                    required 18.2177
+
+The global route stage repaired slew, setup and hold on its own estimates (clk_core -0.165 ns),
+and the extracted route has 29,775 pins over the slew limit at ss. The clk_core tree arrives at
+4.88 to 6.74 ns at ss; of the launch clock's 5.46 ns on this path, 1.37 ns is the input port's
+net to the root buffer (388 fF) and 0.79 ns the root buffer itself::
+
+   ^ clk_core (in)                                   slew 1.7654   delay 1.3726
+   ^ clkbuf_regs_0_clk_core/X (sky130_fd_sc_hd__clkbuf_16)  slew 0.1061  delay 0.7944
+
+.. list-table:: The project's own checks on this layout
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift simulation (``make scan-check``)
+     - pass: eight chains of 3,251, 3,252, 3,251, 3,252, 275, 2,664, 353 and 353 flops, no
+       mismatch in 6,580 shift cycles
+   * - clock trees (``make clock-tree-check``)
+     - fail: clk_core 6.738 ns latest and 1.856 ns skew at ss, 3.637 and 0.963 ns at tt (limits
+       3.5 and 0.7); clk_fab, clk_can, rx_clk0 and rx_clk1 pass at every corner and mode (at most
+       3.229 ns and 0.358 ns)
+   * - shift capture proof (``make shift-capture-check``)
+     - pass: 16,651 of 16,651 covered pins on scan flops that load ``SCD`` with ``scan_en`` high
+   * - floorplan (``make check-floorplan``)
+     - pass, utilization pending (24.0%)
+   * - four-state run (``make xcheck``), RTL and synthesized netlist
+     - pass
+   * - supervision proof (``make proof``)
+     - pass
+   * - hand-off views (``make views``)
+     - built; pin table against the plan, SPEF at three corners (every loaded net annotated) and
+       the six standalone SDC files each pass their check
+
+The clock tree check's failure stopped make before the other own checks had ended; they were run
+again with ``make -k``, and each result above is from one of the two runs. Not run on this
+layout: the ECO stage.
