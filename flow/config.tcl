@@ -111,6 +111,10 @@ set sync_first_stage {stage1}
 set scan_buffer sky130_fd_sc_hd__buf_2
 set dont_use_cells {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
 set setup_margin 0.0
+# Slew and capacitance margins (percent) for repair on global-route estimates, which the fitted
+# wire values match to about 6% in the median on long nets
+set repair_slew_margin 20
+set repair_cap_margin 20
 set hold_margin 0.05
 
 # Fill: decap first, plain fill in what is left
@@ -130,7 +134,7 @@ set layer_adjustment {met1 0.25 met2 0.2 met3 0.05 met4 0.05}
 
 # Read the kit, the macro views and the three corners
 proc read_views {} {
-    global tech_lef cell_lefs macro_lefs macro_libs corners cell_lib
+    global tech_lef cell_lefs macro_lefs macro_libs corners cell_lib root
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
@@ -144,5 +148,31 @@ proc read_views {} {
         foreach lib $macro_libs {
             read_liberty -corner $corner $lib
         }
+    }
+    # Wire resistance and capacitance per corner, fitted to the sign-off extraction. The
+    # technology LEF's values gave about 40% of the extracted capacitance on long nets, so repair
+    # left slews that the routed layout exceeded by up to four times (runs/full-3.rst). A session
+    # with fewer corners takes the lines of its own.
+    set channel [open $root/flow/layer_rc.tcl]
+    set lines [split [read $channel] \n]
+    close $channel
+    set applied 0
+    foreach line $lines {
+        if {[regexp {^set_layer_rc -corner (\S+) } $line -> corner] && $corner in $corners} {
+            eval $line
+            incr applied
+        }
+    }
+    if {$applied != 8 * [llength $corners]} {
+        error "layer_rc.tcl: $applied values for [llength $corners] corners, 8 each expected"
+    }
+}
+
+# Parasitic estimates before routing: signal wires as met2, clock wires as met4, per corner
+proc set_estimate_wire_rc {} {
+    global corners
+    foreach corner $corners {
+        set_wire_rc -corner $corner -signal -layer met2
+        set_wire_rc -corner $corner -clock -layer met4
     }
 }

@@ -5,8 +5,7 @@ set_thread_count $threads
 read_views
 read_db $build_dir/3_place.odb
 read_sdc $func_sdc
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
+set_estimate_wire_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -30,8 +29,11 @@ foreach inst [$block getInsts] {
 
 # Trees
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The clock ports sit on the die's edge, up to 1,000 um from the sinks' centre where the root
+# buffer goes. Unbuffered, the net from the port to the root took about 1.4 ns of clk_core's
+# insertion at ss (runs/full-3.rst), so the tree builder buffers it too (-repair_clock_nets).
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-    -apply_ndr none
+    -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Leaf nets of a tree: tree buffers are followed, clock gates are not
@@ -147,7 +149,7 @@ set_propagated_clock [all_clocks]
 
 # Repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

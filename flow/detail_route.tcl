@@ -12,14 +12,14 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# The iterations are capped so that the stage ends within a session. Uncapped, the third pass
-# came down from 93,471 violations to 927 in 10 iterations and 55 minutes, and each further
-# iteration took 5 to 7 minutes for a fifth to a third of what was left.
-detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 9 -verbose 1
+# The iterations are capped so that the stage ends within a session. The third pass came down
+# from 93,471 violations to 927 in 10 iterations (55 minutes) and to 254 in 13, each later
+# iteration taking 5 to 7 minutes for a fifth to a third of what was left.
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 19 -verbose 1
 
-# Antennas are counted, not repaired. A second detailed_route in the same session after
+# Antennas are repaired on the global route. A second detailed_route in the same session after
 # repair_antennas (7,166 diodes) routed the whole design again from its guides, and its first
-# iteration ended with 103,239 violations against 254 before it.
+# iteration ended with 103,239 violations against 254 before it, so here they are only counted.
 check_antennas -report_file $build_dir/5_2_route_antenna.rpt
 
 write_db $build_dir/5_route.odb

@@ -7,8 +7,7 @@ read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
+set_estimate_wire_rc
 set_dont_use $dont_use_cells
 
 # Clock wiring
@@ -30,16 +29,20 @@ estimate_parasitics -global_routing
 # Repair moves cells, so the nets that legalization touched are routed again. The route keeps some
 # overflow, so the incremental router has to be allowed to end with it (GRT-0232 otherwise).
 # One incremental route serves both repairs: each takes about 5 minutes here.
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt
 
-# Antennas are repaired after detailed routing. Here repair_antennas put in 1,473 jumpers and
-# 8,131 diodes for 1,698 violations, and its own incremental route, which cannot be allowed to end
-# congested, stopped after 12 minutes with GRT-0232.
+# Antennas
+# Repaired here, before the detailed route, with jumpers and diodes; the diodes are legalized by
+# the command, and its own incremental routes may end with the overflow that is left. After the
+# detailed route a repair would cost a second detailed route of the whole design (runs/full-3.rst).
+# On full-3's global route this took 2,659 violations to 11 in five rounds.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+
 check_placement -verbose
 
 write_db $build_dir/5_1_grt.odb

@@ -10,8 +10,7 @@ source [file dirname [info script]]/fanout.tcl
 global_connect
 
 read_sdc $func_sdc
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
+set_estimate_wire_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
