@@ -29,11 +29,15 @@ foreach inst [$block getInsts] {
 
 # Trees
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# The clock ports sit on the die's edge, up to 1,000 um from the sinks' centre where the root
-# buffer goes. Unbuffered, the net from the port to the root took about 1.4 ns of clk_core's
-# insertion at ss (runs/full-3.rst), so the tree builder buffers it too (-repair_clock_nets).
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-    -apply_ndr none -repair_clock_nets
+    -apply_ndr none
+
+# Port nets
+# The clock ports sit on the die's edge, up to 1,400 um from the root buffers at the sinks'
+# centre. Unbuffered, clk_core's port net carried 0.37 pF and took 1.3 ns at ss. The repair's own
+# length limit (2,235 um here) leaves it alone, so the limit is given: at 600 um, two repeaters
+# cut clk_core's insertion at ss by 0.55 ns on placement estimates.
+repair_clock_nets -max_wire_length 600
 set_propagated_clock [all_clocks]
 
 # Leaf nets of a tree: tree buffers are followed, clock gates are not

@@ -1,7 +1,7 @@
 # Timing ECO, second step: functional repair on extracted parasitics, incremental route
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/eco_common.tcl
-set_thread_count $route_threads
+set_thread_count $eco_threads
 
 read_views
 read_db $build_dir/5_3_eco_shift.odb
@@ -24,7 +24,9 @@ slack_summary "func before"
 
 # Repair
 # Nets that the repair adds or changes carry no parasitics until the final extraction (EST-0027),
-# so the slack printed after the repair is optimistic on them.
+# so the slack printed after the repair is optimistic on them. The wire values serve the
+# resizer's buffer spacing, which stops with RSZ-0089 without them.
+set_estimate_wire_rc
 remove_fillers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -38,39 +40,55 @@ legalize_changes $before
 global_route -end_incremental -allow_congestion
 slack_summary "func after repair"
 
-# Fill and detailed route
-# Capped so that the stage ends within a session. The router starts from the routed design, so its
-# iterations work on the changed nets and on what the route stage left.
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 6 -verbose 1
+# Detailed route
+# The fill stays out until the antenna rounds are done, because diodes need room.
+eco_detailed_route 6
 
 # Antennas
-# Rerouted nets can break the antenna rules again. Diodes need room, so the fill comes out for
-# each round and goes back before the router runs.
+# Rerouted nets can break the antenna rules again. A diode is wired only when its net is routed
+# again, so every net that gets one loses its wires, and one repair pass goes with each route.
+set diode_master sky130_fd_sc_hd__diode_2
 for {set round 1} {$round <= 2} {incr round} {
     if {[check_antennas] == 0} {
         break
     }
-    remove_fillers
-    repair_antennas -iterations 5
-    filler_placement $fill_masters
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 3 -verbose 1
+    set diodes_before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $diode_master} {
+            dict set diodes_before [$inst getName] 1
+        }
+    }
+    repair_antennas $diode_master -iterations 1 -allow_congestion
+    set diode_nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $diode_master && ![dict exists $diodes_before [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set diode_nets [$net getName] $net
+                }
+            }
+        }
+    }
+    dict for {name net} $diode_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: antenna round $round, [dict size $diode_nets] nets get new diodes and lose their wires"
+    eco_detailed_route 3
 }
 check_antennas -report_file $build_dir/5_3_eco_antenna.rpt
+
+# Fill
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
 
 write_db $build_dir/5_3_eco.odb
 
 # Parasitics from the new route
-set rules_dir $env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rules} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $build_dir/5_3_eco_routed_$corner.spef
-}
+extract_corners $build_dir/5_3_eco.odb 5_3_eco_routed
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_3_eco_routed_$corner.spef
 }

@@ -1,4 +1,45 @@
-# Slack summary and cell bookkeeping shared by both ECO steps
+# Slack summary, extraction and cell bookkeeping shared by the ECO steps
+
+# Threads
+# ECO_THREADS lowers the count for a trial beside other jobs; the flow leaves it unset.
+set eco_threads $route_threads
+if {[info exists env(ECO_THREADS)]} {
+    set eco_threads $env(ECO_THREADS)
+}
+
+# Extract a database at every corner, each with the kit's rules for its process corner. Each
+# corner is extracted in an openroad session of its own, the three side by side.
+proc extract_corners {database prefix} {
+    global build_dir corners env
+    set rules_dir $env(PDK_ROOT)/sky130A/libs.tech/openlane
+    set model(ss_100C_1v60) max
+    set model(tt_025C_1v80) nom
+    set model(ff_n40C_1v95) min
+    set jobs {}
+    foreach corner $corners {
+        set script $build_dir/${prefix}_$corner.tcl
+        set channel [open $script w]
+        puts $channel "read_db $database"
+        puts $channel "define_process_corner -ext_model_index 0 $corner"
+        puts $channel "extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$model($corner).calibre"
+        puts $channel "write_spef $build_dir/${prefix}_$corner.spef"
+        close $channel
+        file delete $build_dir/${prefix}_$corner.spef
+        lappend jobs $corner [open "|[list [info nameofexecutable] -no_init -no_splash -threads 1 \
+            -exit $script >& $build_dir/${prefix}_$corner.log]" w]
+    }
+    set failed {}
+    foreach {corner job} $jobs {
+        if {[catch {close $job}] || ![file exists $build_dir/${prefix}_$corner.spef]} {
+            lappend failed $build_dir/${prefix}_$corner.log
+        } else {
+            puts "eco: extracted $corner into ${prefix}_$corner.spef"
+        }
+    }
+    if {[llength $failed] > 0} {
+        error "eco: extraction failed, see [join $failed {, }]"
+    }
+}
 
 # Worst slack and failing endpoints per corner, for the mode whose SDC is loaded
 proc slack_summary {label} {
@@ -114,13 +155,60 @@ proc legalize_changes {before} {
             }
         }
     }
+    # The resizer already drops the wires of the nets whose pins it moves, so most touched nets
+    # arrive here without wires.
     set stripped 0
+    set unrouted 0
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr stripped
         }
+        incr unrouted
     }
-    puts "eco: cells [join $count { }]; [dict size $touched] nets touched, $stripped of them lose their wires"
+    puts "eco: cells [join $count { }]; [dict size $touched] nets touched, $unrouted left\
+        without wires ($stripped stripped here)"
+}
+
+# Detailed route of a database whose untouched nets keep their wires. The router counts every net
+# that has wires when it first reads the database as routed, and its first three iterations then
+# route only the nets without wires, around the routed ones. A pin that finds no access point
+# beside a changed cell stops the router with DRT-1231, also on a net that kept its wires, so the
+# wires of that pin's net are removed and the route starts again.
+proc eco_detailed_route {iterations} {
+    global build_dir
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set command [list detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
+            -droute_end_iter $iterations -verbose 1]
+        if {![catch {tee -variable route_log $command} message]} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] == 0} {
+            error $message
+        }
+        foreach {line pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set net NULL
+            if {$inst ne "NULL"} {
+                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            } elseif {[$block findBTerm [string range $pin [expr {$split + 1}] end]] ne "NULL"} {
+                set net [[$block findBTerm [string range $pin [expr {$split + 1}] end]] getNet]
+            }
+            if {$net eq "NULL"} {
+                error "eco: no net found for pin $pin after DRT-1231"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: route attempt $attempt stopped at pin $pin, net [$net getName] stripped"
+        }
+    }
+    error "eco: detailed route stopped with DRT-1231 in each of three attempts"
 }

@@ -1,7 +1,7 @@
 # Timing ECO, first step: extraction and scan shift hold repair on the routed design
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/eco_common.tcl
-set_thread_count $route_threads
+set_thread_count $eco_threads
 
 read_views
 read_db $build_dir/5_route.odb
@@ -9,13 +9,19 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Extraction
-# Each corner gets the kit's rules for its own process corner. The SPEF files also serve the
-# functional step that follows.
-set rules_dir $env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rules} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $build_dir/5_3_eco_$corner.spef
+# The SPEF files also serve the functional step that follows. Files newer than the routed
+# database are kept, so that an extraction made from it elsewhere can be put in their place.
+set extracted 1
+foreach corner $corners {
+    set spef $build_dir/5_3_eco_$corner.spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/5_route.odb]} {
+        set extracted 0
+    }
+}
+if {$extracted} {
+    puts "eco: SPEF files newer than 5_route.odb, not extracted again"
+} else {
+    extract_corners $build_dir/5_route.odb 5_3_eco
 }
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_3_eco_$corner.spef
