@@ -32,12 +32,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
     -apply_ndr none
 
-# Port nets
-# The clock ports sit on the die's edge, up to 1,400 um from the root buffers at the sinks'
-# centre. Unbuffered, clk_core's port net carried 0.37 pF and took 1.3 ns at ss. The repair's own
-# length limit (2,235 um here) leaves it alone, so the limit is given: at 600 um, two repeaters
-# cut clk_core's insertion at ss by 0.55 ns on placement estimates.
-repair_clock_nets -max_wire_length 600
 set_propagated_clock [all_clocks]
 
 # Leaf nets of a tree: tree buffers are followed, clock gates are not
@@ -133,6 +127,14 @@ foreach entry $macro_clock_pins {
     $iterm connect $output
     puts [format "cts: %s on %s beside %s, %.0f um away" $pin_name $name [$driver getName] [expr {double($best_distance) / $dbu}]]
 }
+
+# Port nets
+# The clock ports sit on the die's edge, up to 1,400 um from the root buffers at the sinks'
+# centre. Unbuffered, clk_core's port net carried 0.37 pF and took 1.3 ns at ss. The repair's own
+# length limit (2,235 um here) leaves it alone, so the limit is given: at 600 um, two repeaters
+# cut clk_core's insertion at ss by 0.55 ns on placement estimates.
+# It runs once the SRAM clock pins are on their leaves, whose search follows tree buffers only.
+repair_clock_nets -max_wire_length 600
 detailed_placement
 
 # Gated branches
