@@ -62,8 +62,8 @@ route: global-route
 
 # Timing ECO on the routed database, one mode to a session: the scan shift hold repair with the
 # extraction, then the functional repair, detailed route and antenna rounds, then the shift slack
-# of the result. It is not in the chain to final: it has not run on a routed layout, and its
-# detailed route would route the whole design again (see flow/detail_route.tcl).
+# of the result. It is not in the chain to final: its detailed route has not yet run to the end on
+# a routed layout (runs/eco-1.rst).
 ECO_SCRIPTS := flow/eco_common.tcl $(CONFIG) $(SDC)
 
 eco: route

@@ -28,21 +28,26 @@ slack_summary "func before"
 # resizer's buffer spacing, which stops with RSZ-0089 without them.
 set_estimate_wire_rc
 remove_fillers
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental -allow_congestion
 set before [cell_states]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize_changes $before
-global_route -end_incremental -allow_congestion
+
+# Guides for the stripped nets
+# A full global route keeps the wires and takes half a minute here. The incremental one took
+# 30 minutes for the 18,107 stripped nets of full-3. The guide file gives a net its guides back
+# when it loses its wires later.
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations 10
+write_guides $build_dir/5_3_eco.guide
 slack_summary "func after repair"
 
 # Detailed route
 # The fill stays out until the antenna rounds are done, because diodes need room.
-eco_detailed_route 6
+eco_detailed_route 6 $build_dir/5_3_eco.guide
 
 # Antennas
 # Rerouted nets can break the antenna rules again. A diode is wired only when its net is routed
@@ -58,6 +63,7 @@ for {set round 1} {$round <= 2} {incr round} {
             dict set diodes_before [$inst getName] 1
         }
     }
+    read_guides $build_dir/5_3_eco.guide
     repair_antennas $diode_master -iterations 1 -allow_congestion
     set diode_nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -76,7 +82,7 @@ for {set round 1} {$round <= 2} {incr round} {
         }
     }
     puts "eco: antenna round $round, [dict size $diode_nets] nets get new diodes and lose their wires"
-    eco_detailed_route 3
+    eco_detailed_route 3 $build_dir/5_3_eco.guide
 }
 check_antennas -report_file $build_dir/5_3_eco_antenna.rpt
 

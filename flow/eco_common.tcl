@@ -174,17 +174,31 @@ proc legalize_changes {before} {
         without wires ($stripped stripped here)"
 }
 
-# Detailed route of a database whose untouched nets keep their wires. The router counts every net
-# that has wires when it first reads the database as routed, and its first three iterations then
-# route only the nets without wires, around the routed ones. A pin that finds no access point
-# beside a changed cell stops the router with DRT-1231, also on a net that kept its wires, so the
-# wires of that pin's net are removed and the route starts again.
-proc eco_detailed_route {iterations} {
+# Detailed route of a database whose untouched nets keep their wires. The router counts a net
+# that has wires when it first reads the database as routed, and its first three iterations
+# leave such nets alone. Their guides must go, though: track assignment would lay new wires over
+# the old ones, which ended the first iteration on full-3 with tens of thousands of shorts.
+# A pin that straddles a worker boundary, with its wire on one side and all the access points of
+# this session on the other, stops the router with DRT-1231 (RESET_B of sdfrtp_1 flops on
+# full-3's reset nets). That net loses its wires, gets its guides back from the guide file, and
+# the route starts again on the pin access of the first attempt.
+proc eco_detailed_route {iterations guide_file} {
     global build_dir
     set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    for {set attempt 1} {$attempt <= 12} {incr attempt} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net getWire] ne "NULL"} {
+                $net clearGuides
+                incr cleared
+            }
+        }
+        puts "eco: route attempt $attempt, $cleared routed nets without guides"
         set command [list detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
             -droute_end_iter $iterations -verbose 1]
+        if {$attempt > 1} {
+            lappend command -no_pin_access
+        }
         if {![catch {tee -variable route_log $command} message]} {
             return
         }
@@ -194,21 +208,21 @@ proc eco_detailed_route {iterations} {
         }
         foreach {line pin} $pins {
             set split [string last / $pin]
+            set term [string range $pin [expr {$split + 1}] end]
             set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            set net NULL
             if {$inst ne "NULL"} {
-                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            } elseif {[$block findBTerm [string range $pin [expr {$split + 1}] end]] ne "NULL"} {
-                set net [[$block findBTerm [string range $pin [expr {$split + 1}] end]] getNet]
-            }
-            if {$net eq "NULL"} {
-                error "eco: no net found for pin $pin after DRT-1231"
+                set net [[$inst findITerm $term] getNet]
+            } elseif {[$block findBTerm $term] ne "NULL"} {
+                set net [[$block findBTerm $term] getNet]
+            } else {
+                error "eco: pin $pin of DRT-1231 not found"
             }
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
-            puts "eco: route attempt $attempt stopped at pin $pin, net [$net getName] stripped"
+            puts "eco: route attempt $attempt stopped at pin $pin, net [$net getName] loses its wires"
         }
+        read_guides $guide_file
     }
-    error "eco: detailed route stopped with DRT-1231 in each of three attempts"
+    error "eco: detailed route stopped with DRT-1231 in each of 12 attempts"
 }

@@ -46,7 +46,7 @@ global_route -start_incremental -allow_congestion
 set before [cell_states]
 repair_timing -hold -hold_margin $hold_margin
 legalize_changes $before
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_iterations 10
 slack_summary "shift after repair"
 
 write_db $build_dir/5_3_eco_shift.odb
