@@ -52,7 +52,7 @@ route-trial: place
 	$(call run_stage,$(BUILD)/3_place_congestion.rpt,$(BUILD)/3_place.odb flow/route_trial.tcl $(CONFIG),$(OPENROAD) flow/route_trial.tcl,$(BUILD)/3_route_trial.log)
 
 cts: place
-	$(call run_stage,$(BUILD)/4_cts.odb,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_balance.tcl $(CONFIG) $(FUNC_SDC),$(OPENROAD) flow/cts.tcl,$(BUILD)/4_cts.log)
+	$(call run_stage,$(BUILD)/4_cts.odb,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(CONFIG) $(FUNC_SDC),$(OPENROAD) flow/cts.tcl,$(BUILD)/4_cts.log)
 
 global-route: cts
 	$(call run_stage,$(BUILD)/5_1_grt.odb,$(BUILD)/4_cts.odb flow/global_route.tcl $(CONFIG) $(FUNC_SDC),$(OPENROAD) flow/global_route.tcl,$(BUILD)/5_1_grt.log)

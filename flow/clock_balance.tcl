@@ -81,3 +81,93 @@ proc balance_clock {clock buffer_cell step rounds} {
     }
     return $inserted
 }
+
+# Branch balance on global-route estimates
+# Every branch (a tap's registers, or a clock gate's) is delayed with buffers ahead of its root
+# until its median arrival is within a step of the latest branch's on the first route. Each round routes the whole block
+# again, so the estimate includes the detours round the macro rows. The buffers go beside the
+# branch's driver, so their short nets read the same on either estimate.
+proc balance_routed {clock buffer_cell buffer_delay step rounds {target_branch ""}} {
+    global layer_adjustment
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {layer adjustment} $layer_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set inserted 0
+    for {set round 0} {$round <= $rounds} {incr round} {
+        global_route -allow_congestion -congestion_iterations 10
+        estimate_parasitics -global_routing
+        set groups [branch_arrivals $clock]
+        set target 0.0
+        set latest ""
+        set all {}
+        dict for {root arrivals} $groups {
+            set middle [median $arrivals]
+            if {[llength $arrivals] >= 10 && $middle > $target} {
+                set target $middle
+                set latest $root
+            }
+            lappend all {*}$arrivals
+        }
+        if {$target_branch ne "" && [dict exists $groups $target_branch]} {
+            set target [median [dict get $groups $target_branch]]
+            set latest $target_branch
+        }
+        if {$round == 0} {
+            set goal $target
+        }
+        set all [lsort -real $all]
+        puts [format "balance %s round %d: registers %.3f to %.3f ns, median %.3f, target %s at %.3f" \
+            $clock $round [lindex $all 0] [lindex $all end] [median $all] $latest $target]
+        dict for {root arrivals} $groups {
+            set sorted [lsort -real $arrivals]
+            puts [format "  branch %-60s %5d  %.3f %.3f %.3f" $root [llength $arrivals] \
+                [lindex $sorted 0] [median $arrivals] [lindex $sorted end]]
+        }
+        if {$round == $rounds} {
+            break
+        }
+        estimate_parasitics -placement
+        set delayed 0
+        dict for {root arrivals} $groups {
+            set count [expr {int(($goal - [median $arrivals]) / $buffer_delay + 0.3)}]
+            if {[llength $arrivals] < 10 || $goal - [median $arrivals] < $step || $count < 1} {
+                continue
+            }
+            set net [$block findNet $root]
+            if {$net eq "NULL"} {
+                puts "balance: no net $root"
+                continue
+            }
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set pin CLK
+            if {[$driver findITerm CLK] eq "NULL"} {
+                set pin A
+            }
+            lassign [$driver getLocation] x y
+            for {set k 0} {$k < $count} {incr k} {
+                set name clkdelay_${clock}_$inserted
+                insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$driver getName]/$pin] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name $name -net_name ${name}_net
+                incr inserted
+            }
+            incr delayed
+        }
+        detailed_placement
+        puts [format "balance %s round %d: %d branches delayed, %d buffers so far" $clock $round $delayed $inserted]
+        if {$delayed == 0} {
+            break
+        }
+    }
+    return $inserted
+}

@@ -29,8 +29,10 @@ foreach inst [$block getInsts] {
 
 # Trees
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-    -apply_ndr none
+# clk_core's trunk is placed by hand in the channels and row gaps, and the tree builder works
+# below its taps only. Its own trunk crossed the macro rows, which the global route then had
+# to go round.
+source [file dirname [info script]]/clock_trunk.tcl
 
 set_propagated_clock [all_clocks]
 
@@ -76,10 +78,13 @@ proc register_leaves {root} {
 
 # SRAM clock pins onto the nearest leaf of their own tree
 # The nearest leaf is the one with a pin closest to the SRAM's, and it also clocks the flops
-# around the macro that read it. A pin further than a cluster's reach gets a buffer of its own
-# beside that leaf's buffer, so the long wire loads neither the leaf's flops nor the level above.
-# 200 um of met4 is about 15 fF, as much as the ten or so flops on a leaf.
-set cts_macro_reach 200.0
+# around the macro that read it. A pin further than a cluster's reach gets a clkbuf_16 of its own
+# beside that leaf's buffer, so the long wire does not load the leaf's flops. The leaves of the
+# sparse zones in the row gaps already run near 0.15 ns of slew at tt, so the reach is short.
+# A pin further than 400 um gets its buffer at the macro instead: beside the leaf's buffer, the
+# 769 um wire to the west pin of configuration bank 0 left 0.25 ns of slew at tt.
+set cts_macro_reach 40.0
+set cts_macro_far 400.0
 set dbu [$block getDbUnitsPerMicron]
 set leaves_of {}
 set macro_buffers 0
@@ -115,8 +120,11 @@ foreach entry $macro_clock_pins {
     }
     incr macro_buffers
     set name clkbuf_macro_${macro_buffers}_[$root getName]
-    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
     set location [$driver getLocation]
+    if {$best_distance > $cts_macro_far * $dbu} {
+        set location [list $pin_x $pin_y]
+    }
     $buffer setLocation [lindex $location 0] [lindex $location 1]
     $buffer setPlacementStatus PLACED
     $buffer setSourceType TIMING
@@ -125,7 +133,11 @@ foreach entry $macro_clock_pins {
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm X] connect $output
     $iterm connect $output
-    puts [format "cts: %s on %s beside %s, %.0f um away" $pin_name $name [$driver getName] [expr {double($best_distance) / $dbu}]]
+    set side beside
+    if {$best_distance > $cts_macro_far * $dbu} {
+        set side "at the macro, fed like"
+    }
+    puts [format "cts: %s on %s %s %s, %.0f um away" $pin_name $name $side [$driver getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # Port nets
@@ -134,18 +146,32 @@ foreach entry $macro_clock_pins {
 # length limit (2,235 um here) leaves it alone, so the limit is given: at 600 um, two repeaters
 # cut clk_core's insertion at ss by 0.55 ns on placement estimates.
 # It runs once the SRAM clock pins are on their leaves, whose search follows tree buffers only.
+# clk_core's trunk is buffered already, so its port is taken off its net meanwhile: the repair
+# would buffer the trunk again, and it stops on a dont_touch net rather than skipping it.
+set clock_port [$block findBTerm clk_core]
+set clock_port_net [$clock_port getNet]
+$clock_port disconnect
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length 600
+$clock_port connect $clock_port_net
 detailed_placement
 
 # Gated branches
 # The tree builder leaves the registers behind clock gates up to 0.6 ns earlier than the ungated
 # ones at ss, which is most of the skew. Each early gate gets clock buffers ahead of its clock
 # pin until its registers' median arrival is within one buffer delay of the ungated registers'.
+# clk_core's branches are balanced on the global route's estimates instead, since placement's
+# miss the detours round the macro rows. A clkbuf_2 ahead of a tap or a gate adds about 0.22 ns
+# at ss.
 source [file dirname [info script]]/clock_balance.tcl
 estimate_parasitics -placement
 foreach clock [all_clocks] {
-    balance_clock [get_name $clock] sky130_fd_sc_hd__clkbuf_2 0.12 6
+    if {[get_name $clock] ne "clk_core"} {
+        balance_clock [get_name $clock] sky130_fd_sc_hd__clkbuf_2 0.12 6
+    }
 }
+detailed_placement
+balance_routed clk_core sky130_fd_sc_hd__clkbuf_2 0.22 0.15 2
 detailed_placement
 
 # Port budgets count from the mean arrival at the registers, which exists only now

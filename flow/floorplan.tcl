@@ -265,7 +265,7 @@ set x_fraction [expr {$core_width / 100.0}]
 
 # North: AHB west, switch east, clocks and test pins between
 place_edge north [concat clk_fab [pin_list {ahb_*}]] [expr {$core_x0 + 5 * $x_fraction}] [expr {$core_x0 + 42 * $x_fraction}]
-place_edge north [concat rst_n test_mode scan_en [pin_list {scan_in*}] clk_core [pin_list {scan_out*}]] \
+place_edge north [concat rst_n test_mode scan_en [pin_list {scan_in*}] [pin_list {scan_out*}]] \
     [expr {$core_x0 + 44 * $x_fraction}] [expr {$core_x0 + 56 * $x_fraction}]
 place_edge north [pin_list {sw_*}] [expr {$core_x0 + 58 * $x_fraction}] [expr {$core_x0 + 95 * $x_fraction}]
 
@@ -300,6 +300,13 @@ place_edge west [pin_list {dma_w_in*}] 2.0 [expr {$row_a_bottom - 2}]
 place_edge east [pin_list {dma_e_out*}] 2.0 [expr {$row_a_bottom - 2}]
 place_edge west [pin_list {dma_w_out*}] [expr {$row_a_top + 5}] [expr {$row_b_bottom - 5}]
 place_edge east [pin_list {dma_e_in*}] [expr {$row_a_top + 5}] [expr {$row_b_bottom - 5}]
+
+# clk_core in channel AB, on the east edge half way between two DMA pins
+# From the north edge its net crossed rows C and B to reach the sinks, and the global route's
+# detours round the macros made it about 2.4 ns long at ss. Along the channel it crosses no row.
+set clock_y [expr {round((($row_a_top + $row_b_bottom) / 2 - 0.34) / 0.68) * 0.68 + 0.34}]
+place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list [expr {$core_x1 + $core_x0}] $clock_y] \
+    -force_to_die_boundary
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -237,7 +237,8 @@ foreach bterm [$block getBTerms] {
     switch -glob -- $name {
         ahb_* {set group ahb; set ok [expr {$side eq "north" && $x < $middle_x}]; set want "north, west half"}
         sw_* {set group switch; set ok [expr {$side eq "north" && $x > $middle_x}]; set want "north, east half"}
-        scan_* - test_mode - rst_n - clk_core - clk_fab {set group test_and_fabric; set ok [expr {$side eq "north"}]; set want north}
+        scan_* - test_mode - rst_n - clk_fab {set group test_and_fabric; set ok [expr {$side eq "north"}]; set want north}
+        clk_core {set group core_clock; set ok [expr {$side eq "east" && $y > $row_a_top && $y < $row_b_bottom}]; set want "east, channel AB"}
         can_q* - clk_can - rx_clk* - eth* {set group ethernet_and_q; set ok [expr {$side eq "south"}]; set want south}
         can_rx_* - can_tx_* {set group can; set ok [expr {$side eq "south"}]; set want south}
         dma_w_in* {set group dma_eastbound; set ok [expr {$side eq "west" && $y < $row_a_bottom}]; set want "west, south band"}
