@@ -48,6 +48,10 @@ edges and from the south end of the west and east edges.
      - ``dma_w_out[67:0]`` (west) and ``dma_e_in[67:0]`` (east)
      - 768.1 to 1,169.9
 
+The table gives the pins of the released layout. The flow now puts ``clk_core`` on the east
+edge in channel AB instead, at y 968.66 um between ``dma_e_in[33]`` and ``dma_e_in[34]``, so that
+its trunk crosses no macro row, and the next layout will have it there.
+
 Each DMA bus sits at the same height on both edges, so a neighbour on either side can run the
 pass-through straight across. The eastbound bus lies below the filter row and the westbound bus
 beside the channel above it. The exact position of every pin is in the pin order file (below).

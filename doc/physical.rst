@@ -197,6 +197,11 @@ clocked from a leaf of its own domain. The clock nets keep the default routing r
 global router turned a spacing rule off net by net and reran its iterations (``GRT-0273``,
 *route-6*).
 
+The clock ports sit on the die's edges and the root buffers at the sinks' centres, up to 1,400 um
+away. The net from the port to the roots is repaired with a 600 um wire limit after the SRAM pins
+have joined their leaves, since the repair's own limit (2,235 um) left ``clk_core``'s port net
+unbuffered at 0.37 pF and 1.3 ns at ss.
+
 Insertion delay must stay within 3.5 ns on ``clk_core`` and 4.0 ns on the other clocks, and skew
 within 0.7 ns in every domain. ``scripts/clock_tree_check.tcl`` measures both over every sink,
 macro clock pins included, at each corner and mode, on the extracted parasitics of the final
@@ -204,38 +209,43 @@ layout.
 
 The tree builder leaves the registers behind clock gates early, so ``flow/clock_balance.tcl`` then
 puts ``clkbuf_2`` buffers ahead of every clock gate whose registers' median arrival is more than
-0.12 ns before the ungated registers' median, round by round. The ``clk_core`` port is on the north
-edge, and its registers' centroid is at (1,550, 787) um, so the trunk crosses about 1.3 mm of die.
-On a trial placement with the third pass's tree settings (*route-6*, trial *c1*) the balancing took
-the ``clk_core`` registers from 2.71 to 3.39 ns to 3.08 to 3.39 ns at ss on placement estimates.
-The latest register is then 0.11 ns inside the insertion limit and the spread of 0.31 ns is 0.39 ns
-inside the skew limit, so insertion delay is the tighter of the two on that clock.
+0.12 ns before the ungated registers' median, round by round, on placement estimates.
+
+The trees do not meet their targets on ``clk_core``. With wire values fitted to the extraction,
+one ``clkbuf_16`` stage takes 0.33 to 0.42 ns at ss. The macro rows lengthen every wire that
+crosses them, and the tree builder's trunk crossed them straight: on the fourth full pass the
+registers arrived at 3.83 to 5.10 ns at ss on placement estimates and at 4.67 to 7.05 ns on the
+global route's (*route-7*). ``clk_core``'s trunk is therefore planned round the rows
+(``flow/clock_trunk.tcl``, described in *Sennar-GFW specification*, section Clock trees), with its
+pin on the east edge in channel AB, and its branches are balanced on the global route's estimates.
+On run *b4* that brought the spread to 0.58 ns, with the latest register at 5.15 ns at ss. The
+layout of release 1.0 (*full-4*) predates it.
 
 Timing repair and routing
 -------------------------
 
-Timing is repaired after placement, after the clock trees, at global route and in the ECO stage. On
-the third full pass ``clk_core`` missed setup at ss by about 0.07 to 0.2 ns on estimated wires
-after placement. The clock tree stage repairs design rules, setup and hold on placement estimates,
-which left ``clk_core`` with a setup slack of 0.001 ns and a hold slack of 0.051 ns at ff. The
-global route stage repairs design rules, setup and hold again on the global route's parasitics and
+The parasitic estimates before routing use wire values per layer and corner fitted to the
+sign-off extraction of the third pass (``scripts/fit_layer_rc.py`` writes ``flow/layer_rc.tcl``).
+The technology LEF's values gave about 40% of the extracted capacitance on long nets, so the
+repairs left slews that the routed layout exceeded by up to four times. At ss the fit gives
+0.17 to 0.21 fF/um on met1 to met4 and 1.67 ohm/um on met1 and met2, 0.23 ohm/um on met3 and met4.
+
+Timing is repaired after placement, after the clock trees and at global route, with margins of
+20% on slew and capacitance for the fit's error and the nets that detailed routing lengthens.
+The global route stage repairs design rules, setup and hold on the global route's parasitics and
 routes the changed nets in one incremental route. That route must be allowed to end with the
-overflow left by the first, or it stops with ``GRT-0232``. On the third pass the first route
-overflowed by 85 units (5,412 in the second), and after repair ``clk_core`` missed setup by 0.165
-ns at ss on three endpoints, with hold met.
+overflow left by the first, or it stops with ``GRT-0232``. Antennas are then repaired on the
+global route with diodes and jumpers (``repair_antennas -ratio_margin 30 -allow_congestion``),
+before the detailed route: a repair after it costs a second detailed route of the whole design.
 
-Detailed routing is capped at 30 iterations, so that a route that does not converge still ends with
-a database and its report. On the third pass the violations fell from 93,471 after the first
-iteration to 18,438 after the fourth and 507 after the eleventh. Antennas are repaired after
-detailed routing, in up to three rounds of ``repair_antennas`` and detailed routing while the
-router's own antenna check still fails. At global route the repair's own incremental route, which
-cannot end congested, stopped with ``GRT-0232``.
+Detailed routing is capped at 20 iterations, so that the stage ends within a session with a
+database and its report.
 
-The ECO stage (``make eco``) then works on the routed layout with extracted parasitics, in three
+The ECO stage (``make eco``) works on the routed layout with extracted parasitics, in three
 sessions of one mode each, because the resizer saw only one mode's violations with both loaded. The
 first repairs hold in shift, the second repairs the functional mode and routes the changes with
 incremental global and detailed routing and the antenna rounds, and the third reports the shift
-slack of the result. The final database is written from the ECO's.
+slack of the result. It is not in the chain to the final database.
 
 Scan
 ----

@@ -578,12 +578,7 @@ Outline and pins. The power grid is in *Physical design*, section Power grid.
 Clock trees
 -----------
 
-Every clock has its own tree, rooted at its pin with a ``clkbuf_16`` and built of ``clkbuf_8`` and
-``clkbuf_16`` as an H-tree over clustered sinks. The trees span the whole die, and with these
-buffers the latest ``clk_core`` sink comes about 0.2 ns earlier at ss than with ``clkbuf_4`` and
-``clkbuf_8`` (3.39 against 3.60 ns on placement estimates, run record *route-6*). ``clk_core`` is
-built in two parts from its pin: a small tree to the 98 clock gates, and a register tree to the
-7,556 flops that are not gated. Each gated clock then has a tree of its own below its gate. The
+Every clock has its own tree, built of ``clkbuf_8`` and ``clkbuf_16`` over clustered sinks. The
 table counts the sinks of each clock from its pin through tree buffers and clock gates.
 
 .. list-table::
@@ -614,26 +609,38 @@ table counts the sinks of each clock from its pin through tree buffers and clock
      - 0
      - 0
 
-Most of the ``clk_core`` delay is the trunk. The pin is on the north edge, and the registers'
-centroid is at (1,550, 787) um, about 1.3 mm further south. On trial *c1* of run record *route-6*
-(the third pass's tree settings on a trial placement) the first register was clocked 2.7 ns after
-the pin.
+The four smaller clocks get H-trees from the tree builder, rooted with a ``clkbuf_16`` at the
+centre of their sinks, and their port nets are repaired with a 600 um wire limit.
 
-The tree builder leaves the registers behind clock gates early. On trial *c1* about 1,300 registers
-behind the gates of the release places and the CAN queue entries were clocked at 2.7 to 2.8 ns at
-ss, and the ungated registers at 3.2 to 3.3 ns. After the trees are built,
-``flow/clock_balance.tcl`` therefore puts a ``clkbuf_2`` ahead of the clock pin of every gate whose
-registers' median arrival is more than 0.12 ns before the ungated registers' median, and repeats
-this round by round, for up to six rounds, until no gate is that early. On *c1* this moved the
-``clk_core`` registers from 2.71 to 3.39 ns to 3.08 to 3.39 ns at ss on placement estimates, so
-their spread fell from 0.68 to 0.31 ns and the latest stayed where it was. On the third full pass
-two rounds delayed 56 and then 23 gates of ``clk_core``, and the other clocks had no early gate.
+``clk_core`` spans the whole die, and the macro rows block every straight wire across them. A
+tree builder's trunk joined buffers above and below a row straight across an SRAM, and the global
+route then took those nets round the row: on the fourth full pass the registers arrived at 3.83 to
+5.10 ns at ss on placement estimates but at 4.67 to 7.05 ns on the global route's (run record
+*route-7*). Its trunk is therefore planned by ``flow/clock_trunk.tcl``. The pin is on the east edge
+in channel AB, so the port net runs along the channel to a repeater at x 2,700 um and the root at
+x 1,500 um. From the root, west and east buffers stay in channel AB, a centre buffer goes down row
+A's middle gap, and two more feed the columns of row B's and C's gaps. Nine register taps sit at
+the centroids of their zones (the south band with row A's lower gaps in three parts, channel AB
+with the gaps' inner halves in four, and the two gap columns of rows B and C), so no net below a
+tap has to leave through a row. Four more taps drive the 98 clock gates, grouped where they
+cluster. The tree builder then builds below the register taps and the gates' outputs only.
+
+The branches are balanced on the global route's estimates. ``balance_routed`` in
+``flow/clock_balance.tcl`` routes the block, reads the median arrival of every tap's and every
+gate's registers, and puts ``clkbuf_2`` cells (about 0.22 ns each at ss) ahead of the branches
+that are early against the latest one, for two rounds. On run *b4* the ``clk_core`` registers then
+arrive at 4.57 to 5.15 ns at ss on the global route's estimates. The spread of 0.58 ns is 0.12 ns
+inside the skew limit, but insertion is about 1.6 ns over its limit: the trunk alone takes about
+2.7 ns at ss from the pin to a tap, and four tree levels below each tap take about 0.45 ns each.
+
+The layout of release 1.0 (run *full-4*) was built before this trunk, with ``clk_core``'s pin on
+the north edge and the tree builder's trunk.
 
 The 20 SRAM clock pins are taken off their net before the trees are built and then joined to the
 register tree, so that a macro is not clocked ahead of the flops that read it. Each pin goes on
-the register leaf with the nearest pin. Within 200 um it joins that leaf's net. Further away it
-gets a buffer of its own beside the leaf's buffer, fed from the same net as that buffer, so the
-long wire loads neither the leaf's flops nor the level above.
+the register leaf with the nearest pin. Within 40 um it joins that leaf's net. Further away it
+gets a ``clkbuf_16`` of its own, fed from the same net as the leaf's buffer: beside that buffer up
+to 400 um, and beside the macro beyond, so that its clock pin's slew stays within 150 ps at tt.
 
 Clock nets route on met3 and met4 with the default rule. A rule of 0.3 um width and 0.6 um spacing
 on the nets that drive tree buffers was tried in the second full pass and again on the third pass's

@@ -214,6 +214,46 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 89,845 after the first iteration (93,471 without padding); stopped
      - not read
      - not read
+   * - ``b1`` (*route-7*)
+     - 3681a14
+     - global route, from ``full-3``'s placement
+     - -3.381 at global route (fitted wire values)
+     - -540
+     - -0.113 at global route
+     - 98 before repair
+     - not run
+     - 67,510 after the trees
+     - 28.2% after the trees
+   * - ``full-4``
+     - c3ffb39
+     - detailed route (20 iterations), not ended when this row was written
+     - -2.895 at global route
+     - -1,106
+     - -0.164 at global route
+     - 164 before repair
+     - 982 router violations after 15 iterations
+     - 64,319 placed, 70,424 after global route
+     - 26.5% placed, 29.9% after global route
+   * - ``eco-1``
+     - a1840c3
+     - ECO on ``full-3``'s route; shift step routed, functional route stopped
+     - -3.31 on estimates after repair (from -7.491 extracted)
+     - not read
+     - shift 0.050 at ff after its route
+     - not run
+     - 7,294 after the shift step's route (927 before); ``DRT-1231``
+     - 2,266 added, 6,176 resized
+     - not read
+   * - ``b4`` (*route-7*)
+     - 7d9b9b8
+     - global route, clk_core trunk round the rows, pin east
+     - -1.885 at global route
+     - -505
+     - +0.068 at global route
+     - 190 before repair
+     - not run
+     - 64,349 placed, 69,723 after global route
+     - 26.5% placed, 29.6% after global route
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -242,6 +282,11 @@ Records
 - ``route-6.rst``: trials for the third pass: SRAM pin-edge offset against the global-route
   tiles, target density, tree buffers, clock gate balancing, clock spacing rule, router reserve
   and cell padding
+- ``route-7.rst``: trials for the fourth pass: wire values fitted to the extraction, the clock
+  port nets, antenna repair on the global route, and clk_core's trunk round the macro rows
+- ``full-4.rst``: the fourth full pass from a clean checkout and its sign-off run
+- ``eco-1.rst``: the ECO stage on a routed database, why its route rerouted everything, and
+  ``DRT-1231``
 - ``full-3.rst``: the third full pass from a clean checkout, its detailed route convergence, the
   antenna rounds that routed the design again, and its sign-off run
 - ``bench-1.rst``: the decision rate of the workload run

@@ -252,6 +252,6 @@ check passes on its placement. Against ``full-4`` at the same stage:
      - 69,723
 
 In both runs the antenna repair, which comes after the timing repair, costs about 0.7 to 1.0 ns
-of setup: its jumpers and diodes (5,129 and 4,998 diodes) land on nets that the repair had just
-sized. A timing repair after the antenna repair, or a smaller ratio margin, is the next thing to
+of setup: its jumpers and diodes land on nets that the repair had just
+sized (5,162 and 5,122 diodes, 1,124 and 1,138 jumpers; 7 and 12 violations left). A timing repair after the antenna repair, or a smaller ratio margin, is the next thing to
 try there.
