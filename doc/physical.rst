@@ -238,8 +238,10 @@ overflow left by the first, or it stops with ``GRT-0232``. Antennas are then rep
 global route with diodes and jumpers (``repair_antennas -ratio_margin 30 -allow_congestion``),
 before the detailed route: a repair after it costs a second detailed route of the whole design.
 
-Detailed routing is capped at 20 iterations, so that the stage ends within a session with a
-database and its report.
+Detailed routing is capped at 20 iterations, so that a route that does not converge still ends
+with a database and its report. On the fourth pass that was not enough: the violations fell to
+961 after 16 iterations, but the late iterations spent up to 51 minutes on one worker, and the
+run was stopped in the 17th (run record *full-4*).
 
 The ECO stage (``make eco``) works on the routed layout with extracted parasitics, in three
 sessions of one mode each, because the resizer saw only one mode's violations with both loaded. The

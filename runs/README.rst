@@ -226,12 +226,12 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 28.2% after the trees
    * - ``full-4``
      - c3ffb39
-     - detailed route (20 iterations), not ended when this row was written
+     - detailed route, stopped in its 17th iteration (no routed database)
      - -2.895 at global route
      - -1,106
      - -0.164 at global route
      - 164 before repair
-     - 982 router violations after 15 iterations
+     - 961 router violations after 16 iterations, 905 at 90% of the 17th; stopped
      - 64,319 placed, 70,424 after global route
      - 26.5% placed, 29.9% after global route
    * - ``eco-1``
@@ -282,12 +282,12 @@ Records
 - ``route-6.rst``: trials for the third pass: SRAM pin-edge offset against the global-route
   tiles, target density, tree buffers, clock gate balancing, clock spacing rule, router reserve
   and cell padding
-- ``route-7.rst``: trials for the fourth pass: wire values fitted to the extraction, the clock
-  port nets, antenna repair on the global route, and clk_core's trunk round the macro rows
-- ``full-4.rst``: the fourth full pass from a clean checkout and its sign-off run
-- ``eco-1.rst``: the ECO stage on a routed database, why its route rerouted everything, and
-  ``DRT-1231``
 - ``full-3.rst``: the third full pass from a clean checkout, its detailed route convergence, the
   antenna rounds that routed the design again, and its sign-off run
+- ``route-7.rst``: trials for the fourth pass: wire values fitted to the extraction, the clock
+  port nets, antenna repair on the global route, and clk_core's trunk round the macro rows
+- ``full-4.rst``: the fourth full pass from a clean checkout, up to its detailed route, which was stopped
+- ``eco-1.rst``: the ECO stage on a routed database, why its route rerouted everything, and
+  ``DRT-1231``
 - ``bench-1.rst``: the decision rate of the workload run
 - ``mutants-1.rst``: the mutant check on the RTL as Yosys reads it

@@ -62,11 +62,24 @@ Detailed route
    iteration     0        1       2       3       4       5      6      7      8      9
    violations   106,170  72,666  68,697  25,290  12,044  7,801  5,529  4,536  4,076  3,303
 
-   iteration     10     11     12     13     14
-   violations    1,718  1,493  1,342  1,069  982
+   iteration     10     11     12     13     14   15
+   violations    1,718  1,493  1,342  1,069  982  961
 
-The route converges more slowly than ``full-3``'s (254 after 13 iterations there). From the
-ninth iteration on each took 8 to 10 minutes, and the sixteenth spent 14 minutes on one worker
-with the machine otherwise idle, so the violations left sit in one or two hard places. The
-route had not ended when this record was written, so the sign-off figures of ``full-4`` are not
-in it.
+The route converges more slowly than ``full-3``'s (254 after 13 iterations there). The ninth to
+fifteenth iterations took 6 to 20 minutes each, and the sixteenth 51 minutes for 21 violations,
+almost all of it on one worker with the machine otherwise idle::
+
+   [INFO DRT-0199]   Number of violations = 961.
+   [INFO DRT-0267] cpu time = 00:55:37, elapsed time = 00:50:38, memory = 6519.00 (MB)
+
+The seventeenth stood at 905 violations at 90% after 15 minutes and then ran on one worker
+again. With three iterations left at that pace the route would have ended after the session,
+with no time for sign-off, so the run was stopped 3 hours 31 minutes into the detailed route.
+It left no routed database, and ``full-4`` has no sign-off figures. The remaining violations sit
+in a few places that one worker rips up again and again; ``full-3``'s were at the south-west
+mouth of row A's middle gap, beside filter bank 1's read-port pins.
+
+What the pass did show is recorded in *route-7*: the fitted wire values let the repairs see the
+slews and delays of the routed layout, the antenna repair on the global route works, and the
+clock trees' spread on the global route comes from the trunk crossing the rows. The next pass
+should start its detailed route early in a session and cap it by time as well as by iteration.
