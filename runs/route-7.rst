@@ -253,5 +253,12 @@ check passes on its placement. Against ``full-4`` at the same stage:
 
 In both runs the antenna repair, which comes after the timing repair, costs about 0.7 to 1.0 ns
 of setup: its jumpers and diodes land on nets that the repair had just
-sized (5,162 and 5,122 diodes, 1,124 and 1,138 jumpers; 7 and 12 violations left). A timing repair after the antenna repair, or a smaller ratio margin, is the next thing to
-try there.
+sized (5,162 and 5,122 diodes, 1,124 and 1,138 jumpers; 7 and 12 violations left). A trial on ``b4``'s global-route database shows most of that loss is design rules. Inside an
+incremental global route, ``repair_design`` found 382 slew and 48 capacitance misses that the
+jumpers and diodes had made, fixed 327 nets with 128 buffers, and setup came back from -1.89 to
+-1.293 ns at ss. ``repair_timing`` in the same incremental route then stopped the session::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (168, 48) usage=65535 limit=3000
+
+So the global route stage should run ``repair_design`` again after the antenna repair; a setup
+repair there needs another way than the incremental route. Not yet in the flow.
