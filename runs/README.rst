@@ -254,6 +254,16 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - 64,349 placed, 69,723 after global route
      - 26.5% placed, 29.6% after global route
+   * - ``b4a`` (*route-7*)
+     - 7d9b9b8
+     - repair on ``b4``'s global route after the antenna repair; stopped by ``GRT-0228``
+     - -1.293 after ``repair_design`` (from -1.89)
+     - -467
+     - not read
+     - not read
+     - not run
+     - 128 buffers added
+     - not read
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
