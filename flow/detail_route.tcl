@@ -12,10 +12,10 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# The iterations are capped so that the stage ends within a session. The third pass came down
-# from 93,471 violations to 927 in 10 iterations (55 minutes) and to 254 in 13, each later
-# iteration taking 5 to 7 minutes for a fifth to a third of what was left.
-detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 19 -verbose 1
+# The iterations are capped so that the stage ends within a session. The fourth pass took about
+# 2 hours 25 minutes for 15 iterations (982 violations), and the sixteenth alone took 51 minutes
+# on one worker at the south mouth of row A's middle gap (runs/full-4.rst).
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 14 -verbose 1
 
 # Antennas are repaired on the global route. A second detailed_route in the same session after
 # repair_antennas (7,166 diodes) routed the whole design again from its guides, and its first
