@@ -210,8 +210,10 @@ pins, the unit cell areas and the core of 2,794.50 x 2,102.56 um. Track counts u
      - minor
      - Give one orientation per row and the face of each port, and count the table bus in
        the row crossings.
-     - open in the documents; the orientations as built are those of the floorplan script
-       (row A and row C mirrored, row B upright), held by ``make check-floorplan``
+     - fixed in the documents: *Physical design*, sections Units and their pins and Macro
+       rows, give one orientation per row (row A and row C mirrored, row B upright) and the face
+       of each port, as the floorplan script builds them and ``make check-floorplan`` holds them.
+       The table bus is not yet counted in a crossing table.
    * - FP-6
      - The typical-only SRAM view is derated by 1.1, but the cell library's own slow to typical
        ratio is 1.9 to 2.3 (``buf_4``, ``nand2_1``, ``dfxtp_2``). At 2.1 the read data come
