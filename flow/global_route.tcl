@@ -43,16 +43,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 # On full-3's global route this took 2,659 violations to 11 in five rounds.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 
-# Repair after the antennas
-# Jumpers lengthen nets and diodes load them, which left 382 slew and 48 capacitance misses on
-# b4's route (runs/route-7.rst). repair_timing in this incremental route stopped with GRT-0228,
-# so only repair_design runs here.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_antenna.rpt
-
 check_placement -verbose
 
 write_db $build_dir/5_1_grt.odb
