@@ -83,10 +83,13 @@ proc balance_clock {clock buffer_cell step rounds} {
 }
 
 # Branch balance on global-route estimates
-# Every branch (a tap's registers, or a clock gate's) is delayed with buffers ahead of its root
-# until its median arrival is within a step of the latest branch's on the first route. Each round routes the whole block
-# again, so the estimate includes the detours round the macro rows. The buffers go beside the
-# branch's driver, so their short nets read the same on either estimate.
+# Every branch (a zone's registers, or a clock gate's) is delayed with buffers ahead of its root
+# until its median arrival is within a step of the latest branch's on the first route. The latest
+# branch is taken among those of ten registers or more, but smaller ones are delayed too, since a
+# few sparse zones in the north hold little more than SRAM clock pins. The count is rounded down,
+# so that no branch is pushed past the latest one. Each round routes the whole block again, so the
+# estimate includes the detours round the macro rows. The buffers go beside the branch's driver,
+# so their short nets read the same on either estimate.
 proc balance_routed {clock buffer_cell buffer_delay step rounds {target_branch ""}} {
     global layer_adjustment
     set block [ord::get_db_block]
@@ -131,8 +134,8 @@ proc balance_routed {clock buffer_cell buffer_delay step rounds {target_branch "
         estimate_parasitics -placement
         set delayed 0
         dict for {root arrivals} $groups {
-            set count [expr {int(($goal - [median $arrivals]) / $buffer_delay + 0.3)}]
-            if {[llength $arrivals] < 10 || $goal - [median $arrivals] < $step || $count < 1} {
+            set count [expr {int(($goal - [median $arrivals]) / $buffer_delay + 0.1)}]
+            if {$goal - [median $arrivals] < $step || $count < 1} {
                 continue
             }
             set net [$block findNet $root]

@@ -11,9 +11,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SRAM clock pins off their nets
 # Left on, they share a tree with the clock gates that spans the macro rows, and the register tree
-# is delayed to match it. They join a register leaf once the trees are built.
+# is delayed to match it. clk_core's go into its own tree as leaf sinks, any others join a
+# register leaf once the trees are built.
 set block [ord::get_db_block]
 set macro_clock_pins {}
+set core_macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $macro_masters} {
         continue
@@ -21,7 +23,11 @@ foreach inst [$block getInsts] {
     foreach pin {clk0 clk1} {
         set iterm [$inst findITerm $pin]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend macro_clock_pins [list $iterm [$iterm getNet]]
+            if {[[$iterm getNet] getName] eq "clk_core"} {
+                lappend core_macro_pins $iterm
+            } else {
+                lappend macro_clock_pins [list $iterm [$iterm getNet]]
+            }
             $iterm disconnect
         }
     }
@@ -29,9 +35,9 @@ foreach inst [$block getInsts] {
 
 # Trees
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# clk_core's trunk is placed by hand in the channels and row gaps, and the tree builder works
-# below its taps only. Its own trunk crossed the macro rows, which the global route then had
-# to go round.
+# clk_core's tree is built by hand in the channels and row gaps, and the tree builder does the
+# other clocks. Its own trunk crossed the macro rows, which the global route then had to go round,
+# and below hand-placed taps it added four levels of 0.45 ns each at ss.
 source [file dirname [info script]]/clock_trunk.tcl
 
 set_propagated_clock [all_clocks]

@@ -264,6 +264,16 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - 128 buffers added
      - not read
+   * - ``full2`` (*cts-3*)
+     - see the record
+     - global route, clk_core tree built by hand
+     - -2.551 at global route
+     - -437
+     - +0.050 at ff after the trees
+     - not read
+     - not run
+     - not read
+     - 28.8% after the trees
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -297,6 +307,8 @@ Records
 - ``route-7.rst``: trials for the fourth pass: wire values fitted to the extraction, the clock
   port nets, antenna repair on the global route, and clk_core's trunk round the macro rows
 - ``full-4.rst``: the fourth full pass from a clean checkout, up to its detailed route, which was stopped
+- ``cts-3.rst``: where clk_core's insertion delay went, a lower bound, and a tree built by hand
+  that meets 3.5 ns at ss on the global route
 - ``eco-1.rst``: the ECO stage on a routed database, why its route rerouted everything, and
   ``DRT-1231``
 - ``bench-1.rst``: the decision rate of the workload run
