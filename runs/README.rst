@@ -265,7 +265,7 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 128 buffers added
      - not read
    * - ``full2`` (*cts-3*)
-     - see the record
+     - a35f03a
      - global route, clk_core tree built by hand
      - -2.551 at global route
      - -437
