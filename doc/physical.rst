@@ -163,7 +163,7 @@ Pins
    * - north, west half
      - ``clk_fab`` and the AHB-Lite slave
    * - north, middle
-     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``clk_core``, ``scan_out``
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
    * - north, east half
      - switch stream
    * - south
@@ -172,7 +172,8 @@ Pins
    * - west and east, beside the south band
      - ``dma_w_in`` (west) and ``dma_e_out`` (east), 112 bits
    * - west and east, beside channel AB
-     - ``dma_e_in`` (east) and ``dma_w_out`` (west), 68 bits
+     - ``dma_e_in`` (east) and ``dma_w_out`` (west), 68 bits, with ``clk_core`` on the east edge
+       between ``dma_e_in[33]`` and ``dma_e_in[34]``
 
 North and south pins are on met2, west and east pins on met3, on every other track. The DMA
 bundle is split between the two bands so that neither carries more than 60% of its met3 tracks
@@ -189,37 +190,56 @@ its met4 supply bars. The straps run out to the die edge, where they form the bl
 Clock trees
 -----------
 
-Each of the five clocks has its own tree, built by the tree builder from its port with a
-``clkbuf_16`` root and ``clkbuf_8`` and ``clkbuf_16`` buffers over clustered sinks. The SRAM clock
-pins are taken off the clock nets before the trees are built and then hung on the nearest register
-leaf, so the macros are not clocked ahead of the flops that read them. Each reset synchronizer is
+Each of the five clocks has its own tree. The tree builder builds the four smaller ones from their
+ports, with a ``clkbuf_16`` root and ``clkbuf_8`` and ``clkbuf_16`` buffers over clustered sinks.
+``clk_core``'s tree is built by hand in ``flow/clock_trunk.tcl``. Each reset synchronizer is
 clocked from a leaf of its own domain. The clock nets keep the default routing rule, because the
 global router turned a spacing rule off net by net and reran its iterations (``GRT-0273``,
 *route-6*).
 
-The clock ports sit on the die's edges and the root buffers at the sinks' centres, up to 1,400 um
-away. The net from the port to the roots is repaired with a 600 um wire limit after the SRAM pins
-have joined their leaves, since the repair's own limit (2,235 um) left ``clk_core``'s port net
-unbuffered at 0.37 pF and 1.3 ns at ss.
+``clk_core`` spans the die, and the macro rows lengthen every wire that crosses them. The tree
+builder's trunk crossed them straight, and on the fourth full pass the registers arrived at 4.67 to
+7.05 ns at ss on the global route's estimates (*route-7*). A trunk planned round the rows, with the
+tree builder below its taps, still gave 4.61 to 5.20 ns (run *b4*). At ss a chain of ``clkbuf_16``
+in which each buffer drives one wire covers 0.5 to 0.6 ns a millimetre. The farthest registers are
+about 3.4 mm from the pin round the rows, and the farthest SRAM clock pin 3.84 mm. A buffer at the
+pin, two express stages, a zone root and a leaf then take 3.2 to 3.3 ns on the global route, which
+leaves no room under 3.5 ns for another stage on that path (*cts-3*).
+
+The hand-built tree has a ``clkbuf_16`` at the pin, on the east edge in channel AB, and express
+lines of ``clkbuf_16`` that each drive a single wire to 13 hubs. The hubs stand in channel AB, at
+row A's gap mouths and in row B's gaps, and hold 119 zone roots. Below them, recursive bisection
+forms leaves of at most 16 registers within 90 um. Clock gates outside the north have zone roots
+of their own, and a gate's registers go in leaves of 12 within 100 um, in sets of four behind a
+``clkbuf_16`` beside the gate, which gives 1,704 leaves in all. *Sennar-GFW specification*,
+section Clock trees, gives the hubs and the sizes.
+
+``clk_core``'s SRAM clock pins are taken off their net before the trees are built and become leaf
+sinks that weigh as much as three registers, so the macros are not clocked ahead of the flops that
+read them. The other clocks have no SRAM clock pins. One added later would be hung on the nearest
+register leaf of its own tree once the trees are built.
+
+The other clocks' ports sit on the die's edges, away from their roots at the sinks' centres. Their
+port nets are repaired with a 600 um wire limit, since the repair's own limit (2,235 um) leaves such
+a net unbuffered, as it left ``clk_core``'s at 0.37 pF and 1.3 ns at ss under the tree builder.
+``clk_core``'s port drives only the buffer at the pin and is kept out of that repair.
+
+``clk_core``'s branches, each a zone root's registers or a clock gate's, are balanced on the global
+route's estimates, because placement's miss the detours round the rows. ``flow/clock_balance.tcl``
+puts ``clkbuf_2`` buffers (about 0.22 ns each at ss) ahead of every branch whose median arrival is
+0.15 ns or more before the latest, as many as fit and rounded down, in two rounds. On the global
+route of *b4*'s placement the registers then arrive at 2.77 to 3.31 ns at ss with 0.54 ns of skew,
+and at 2.84 to 3.35 ns after the global route stage, 0.15 to 0.19 ns inside 3.5 ns (*cts-3*).
 
 Insertion delay must stay within 3.5 ns on ``clk_core`` and 4.0 ns on the other clocks, and skew
 within 0.7 ns in every domain. ``scripts/clock_tree_check.tcl`` measures both over every sink,
 macro clock pins included, at each corner and mode, on the extracted parasitics of the final
 layout.
 
-The tree builder leaves the registers behind clock gates early, so ``flow/clock_balance.tcl`` then
-puts ``clkbuf_2`` buffers ahead of every clock gate whose registers' median arrival is more than
-0.12 ns before the ungated registers' median, round by round, on placement estimates.
-
-The trees do not meet their targets on ``clk_core``. With wire values fitted to the extraction,
-one ``clkbuf_16`` stage takes 0.33 to 0.42 ns at ss. The macro rows lengthen every wire that
-crosses them, and the tree builder's trunk crossed them straight: on the fourth full pass the
-registers arrived at 3.83 to 5.10 ns at ss on placement estimates and at 4.67 to 7.05 ns on the
-global route's (*route-7*). ``clk_core``'s trunk is therefore planned round the rows
-(``flow/clock_trunk.tcl``, described in *Sennar-GFW specification*, section Clock trees), with its
-pin on the east edge in channel AB, and its branches are balanced on the global route's estimates.
-On run *b4* that brought the spread to 0.58 ns, with the latest register at 5.15 ns at ss. The
-layout of release 1.0 (*full-4*) predates it.
+The hand-built tree is not yet in a routed layout and has not been extracted. The layout of
+*full-5* (commit bba4bd4) has the previous planned trunk with nine register taps and the tree
+builder below them, and the layout of *full-3* the tree builder's trunk from a pin on the north
+edge.
 
 Timing repair and routing
 -------------------------

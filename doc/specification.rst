@@ -578,8 +578,8 @@ Outline and pins. The power grid is in *Physical design*, section Power grid.
 Clock trees
 -----------
 
-Every clock has its own tree, built of ``clkbuf_8`` and ``clkbuf_16`` over clustered sinks. The
-table counts the sinks of each clock from its pin through tree buffers and clock gates.
+Every clock has its own tree. The table counts the sinks of each clock from its pin through tree
+buffers and clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -609,38 +609,208 @@ table counts the sinks of each clock from its pin through tree buffers and clock
      - 0
      - 0
 
-The four smaller clocks get H-trees from the tree builder, rooted with a ``clkbuf_16`` at the
-centre of their sinks, and their port nets are repaired with a 600 um wire limit.
+The four smaller clocks get H-trees from the tree builder, built of ``clkbuf_8`` and ``clkbuf_16``
+over clustered sinks and rooted with a ``clkbuf_16`` at the centre of their sinks. Their port nets
+are repaired with a 600 um wire limit.
 
-``clk_core`` spans the whole die, and the macro rows block every straight wire across them. A
-tree builder's trunk joined buffers above and below a row straight across an SRAM, and the global
-route then took those nets round the row: on the fourth full pass the registers arrived at 3.83 to
-5.10 ns at ss on placement estimates but at 4.67 to 7.05 ns on the global route's (run record
-*route-7*). Its trunk is therefore planned by ``flow/clock_trunk.tcl``. The pin is on the east edge
-in channel AB, so the port net runs along the channel to a repeater at x 2,700 um and the root at
-x 1,500 um. From the root, west and east buffers stay in channel AB, a centre buffer goes down row
-A's middle gap, and two more feed the columns of row B's and C's gaps. Nine register taps sit at
-the centroids of their zones (the south band with row A's lower gaps in three parts, channel AB
-with the gaps' inner halves in four, and the two gap columns of rows B and C), so no net below a
-tap has to leave through a row. Four more taps drive the 98 clock gates, grouped where they
-cluster. The tree builder then builds below the register taps and the gates' outputs only.
+``clk_core`` spans the whole die, and its tree is built by hand in ``flow/clock_trunk.tcl``. The
+tree builder's own trunk crossed the macro rows straight, and the global route took those nets
+round the rows, so the registers arrived at 4.67 to 7.05 ns at ss on the global route's estimates
+of the fourth full pass (run record *route-7*). A trunk planned round the rows, with the tree
+builder below nine register taps, still gave 4.61 to 5.20 ns (run *b4*). Its root and west
+buffers each drove 1.6 mm of wire in three or four branches at 0.87 ns a stage, and the tree
+builder put three or four levels of about 0.45 ns each under every tap (run record *cts-3*).
 
-The branches are balanced on the global route's estimates. ``balance_routed`` in
-``flow/clock_balance.tcl`` routes the block, reads the median arrival of every tap's and every
-gate's registers, and puts ``clkbuf_2`` cells (about 0.22 ns each at ss) ahead of the branches
-that are early against the latest one, for two rounds. On run *b4* the ``clk_core`` registers then
-arrive at 4.57 to 5.15 ns at ss on the global route's estimates. The spread of 0.58 ns is 0.12 ns
-inside the skew limit, but insertion is about 1.6 ns over its limit: the trunk alone takes about
-2.7 ns at ss from the pin to a tap, and four tree levels below each tap take about 0.45 ns each.
+How short the tree can be follows from the Liberty tables at ss. A chain of ``clkbuf_16`` in which
+each buffer drives a single wire covers 0.5 to 0.6 ns a millimetre at 1 to 2 mm spacing, and 0.6
+to 0.7 ns with the 30% more wire capacitance that the global route shows. The pin is on the east
+edge in channel AB. The farthest registers are about 3.4 mm from it along the channels and gaps
+round the rows, and the farthest SRAM clock pin is 3.84 mm away. That distance takes a buffer at
+the pin and two express stages, and a zone root and a leaf are needed below them, so the path to
+the farthest registers has five ``clkbuf_16`` stages. It takes about 3.0 ns on placement estimates
+and 3.2 to 3.3 ns on the global route's. The 3.5 ns limit can therefore be met, with little to
+spare.
 
-The layout of release 1.0 (run *full-4*) was built before this trunk, with ``clk_core``'s pin on
-the north edge and the tree builder's trunk.
+One ``clkbuf_16`` at the pin drives the heads of six express lines and the zone roots of hub E.
+Every express buffer drives a single wire to its hubs or to the next express buffers, so no stage
+carries another branch's wire. One line runs 1.4 mm west along channel AB to x 1,400 um, where
+five more lines start towards the west of the channel, the west and middle of the south band and
+the west of the north. The lines end at 13 hubs, which stand in channel AB, at the south mouths of
+row A's gaps and in row B's gaps. A hub is a place rather than a cell. The zone roots of the hub
+stand there side by side, and each drives 6 to 12 leaves or clock gates, fewer far from the pin so
+that the far roots are fast.
 
-The 20 SRAM clock pins are taken off their net before the trees are built and then joined to the
-register tree, so that a macro is not clocked ahead of the flops that read it. Each pin goes on
-the register leaf with the nearest pin. Within 40 um it joins that leaf's net. Further away it
-gets a ``clkbuf_16`` of its own, fed from the same net as the leaf's buffer: beside that buffer up
-to 400 um, and beside the macro beyond, so that its clock pin's slew stays within 150 ps at tt.
+The sinks are sorted into three bands by height. The south band takes the lower halves of row A's
+gaps (up to y 560 um), channel AB takes the inner halves of the gaps of rows A and B (up to
+y 1,386 um), and the north takes the rest. Within a band the registers are split by recursive
+bisection into leaves of at most 16 registers within 90 um, each driven by a ``clkbuf_16`` at its
+centre. A leaf of that size keeps its clock pins near 120 ps of slew at tt on the global route,
+under the 150 ps target. The leaves are then grouped by bisection into zones of at most 450 um
+under the hub that their band and x position select.
+
+The 98 clock gates hang on zone roots of their own, in zones of at most 500 um, so that a
+balancing delay ahead of a zone root moves one kind of branch only. The gates in the north are the
+exception and share hub N1's zones. A gate's registers spread over up to 700 um, which the gate
+drives too slowly, so they are split into leaves of 12 within 100 um, and the leaves go in sets of
+four behind a ``clkbuf_16`` beside the gate. Driven directly from the gate, the leaves took 0.99 ns.
+A gate whose registers fit one such leaf drives them itself.
+
+``clk_core``'s 20 SRAM clock pins are taken off their net before the trees are built and become
+sinks of its tree, each counted as three registers in the bisection. A macro therefore shares a
+leaf with the flops around it and is not clocked ahead of the flops that read it. The other clocks
+have no SRAM clock pins at present. Any that they had would be joined after the trees are built to
+the register leaf of their own tree with the nearest pin. Within 40 um such a pin joins that leaf's
+net. Further away it gets a ``clkbuf_16`` of its own, fed from the same net as the leaf's buffer
+and placed beside that buffer up to 400 um and beside the macro beyond, so that its clock pin's
+slew stays within 150 ps at tt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hub
+     - Place (x, y in um)
+     - Fed by
+     - Sinks
+     - Zones
+   * - E
+     - 2,780, 969
+     - the pin buffer
+     - channel AB east of x 2,300
+     - 3
+   * - ME
+     - 2,000, 969
+     - its own line
+     - channel AB, x 1,700 to 2,300
+     - 11
+   * - MW
+     - 1,400, 969
+     - its own line
+     - channel AB, x 1,100 to 1,700
+     - 10
+   * - W1
+     - 1,000, 969
+     - the line from x 1,400
+     - channel AB, x 750 to 1,100
+     - 14
+   * - W2
+     - 500, 969
+     - the line from x 1,400
+     - channel AB west of x 750
+     - 13
+   * - S3
+     - 2,165, 360
+     - its own line
+     - south band east of x 1,800
+     - 9
+   * - S2
+     - 1,407, 360
+     - the line from x 1,400
+     - south band, x 1,030 to 1,800
+     - 16
+   * - S1
+     - 650, 360
+     - the line from x 1,400
+     - south band west of x 1,030
+     - 9
+   * - N2
+     - 1,925, 1,400
+     - its own line
+     - north east of x 1,408
+     - 8
+   * - N1
+     - 890, 1,400
+     - the line from x 1,400
+     - north west of x 1,408, and the clock gates in the north
+     - 12
+   * - GME
+     - 2,100, 969
+     - the line of ME
+     - clock gates in channel AB east of x 1,850
+     - 5
+   * - GMW
+     - 1,420, 850
+     - its own line
+     - clock gates in channel AB west of x 1,850 and in the south band west of x 1,800
+     - 7
+   * - GS3
+     - 2,165, 480
+     - the line of S3
+     - clock gates in the south band east of x 1,800
+     - 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of ``clk_core``'s tree
+     - Count
+     - Load
+   * - pin buffer and express buffers, ``clkbuf_16``
+     - 12
+     - one wire each
+   * - zone roots, ``clkbuf_16``
+     - 119
+     - 6 to 12 leaves or clock gates
+   * - gate buffers, ``clkbuf_16``
+     - 292
+     - up to four leaves of a clock gate
+   * - leaves, ``clkbuf_16``
+     - 1,704
+     - up to 16 registers within 90 um, or 12 within 100 um behind a gate
+   * - balance buffers, ``clkbuf_2``
+     - 419
+     - one branch
+   * - total
+     - 2,546 (55,300 um2)
+     -
+
+The branches are balanced on the global route's estimates, since placement's miss the detours
+round the rows. A branch is a zone root's registers or a clock gate's. ``balance_routed`` in
+``flow/clock_balance.tcl`` routes the block and reads the median arrival of every branch, and the
+latest median among branches of ten registers or more is the goal. Each branch that is early by
+0.15 ns or more gets ``clkbuf_2`` cells (about 0.22 ns each at ss) ahead of its root, as many as
+fit into the difference. The count is rounded down so that no branch ends up later than the goal.
+Smaller branches are delayed as well, because a few sparse zones in the north hold little more
+than SRAM clock pins. The block is routed again after each of the two rounds.
+
+The figures below were taken on the global route's estimates of *b4*'s placement (run record
+*cts-3*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` sinks
+     - Arrival (min / median / max, ns)
+     - Skew (ns)
+   * - registers at ss after the trees
+     - 2.77 / 3.05 / 3.31
+     - 0.54
+   * - registers at ss after the global route stage
+     - 2.84 / 3.09 / 3.35
+     - 0.51
+   * - SRAM clock pins at ss after the trees
+     - 2.79 to 3.22
+     -
+   * - all sinks at tt after the trees
+     - 1.58 to 1.90
+     - 0.32
+   * - all sinks at ff after the trees
+     - 1.03 to 1.21
+     - 0.19
+
+The latest register is thus 0.15 to 0.19 ns inside the 3.5 ns limit, and the skew 0.16 to 0.19 ns
+inside 0.7 ns. Two global routes of the same database differ by about 0.07 ns. No clock pin is over
+150 ps of slew at tt (the worst is 138 ps).
+
+The hand-built tree has not been through a detailed route, extraction,
+``scripts/clock_tree_check.tcl`` or sign-off's clocks check, and shift mode was not read, so what
+detailed routing costs against the small margin is not known. The hubs, their places and the band
+and x bounds are numbers for this floorplan. A sink that no hub takes stops the stage
+(``clock tree: no hub for band N``), and so does a ``clk_core`` pin that is not on the east edge
+in channel AB.
+
+The layout of run *full-5* (commit bba4bd4) has the previous planned trunk with nine register taps
+and the tree builder below them, and the layout of run *full-3* the tree builder's trunk from a
+pin on the north edge. The hand-built tree is not yet in a routed layout.
 
 Clock nets route on met3 and met4 with the default rule. A rule of 0.3 um width and 0.6 um spacing
 on the nets that drive tree buffers was tried in the second full pass and again on the third pass's

@@ -95,7 +95,9 @@ branches too and rounds its buffer count down.
      - the tree stage with this tree and the balance
      - 2.77 / 3.05 / 3.31
 
-T1 to T4, T6, T8, T10 and T11 were intermediate or no better. On ``full2`` the global route stage
+T1 to T4, T6, T8, T10 and T11 were intermediate or no better. ``full2``'s tree holds 12 pin and
+express buffers, 119 zone roots, 292 gate buffers and 1,704 leaves, all ``clkbuf_16``, and 419
+``clkbuf_2`` of the balance (read from its database). On ``full2`` the global route stage
 was run as well.
 
 .. list-table::
