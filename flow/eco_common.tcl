@@ -1,10 +1,23 @@
-# Slack summary, extraction and cell bookkeeping shared by the ECO steps
+# Slack summary, extraction, cell bookkeeping and detailed route shared by the ECO steps
 
 # Threads
 # ECO_THREADS lowers the count for a trial beside other jobs; the flow leaves it unset.
 set eco_threads $route_threads
 if {[info exists env(ECO_THREADS)]} {
     set eco_threads $env(ECO_THREADS)
+}
+
+# Detailed route
+set eco_route_iterations 10
+set eco_route_attempts 6
+
+# Wall time of each step
+set mark_time_last [clock seconds]
+proc mark_time {label} {
+    global mark_time_last
+    set now [clock seconds]
+    puts "eco: $label took [expr {$now - $mark_time_last}] s"
+    set mark_time_last $now
 }
 
 # Extract a database at every corner, each with the kit's rules for its process corner. Each
@@ -174,38 +187,68 @@ proc legalize_changes {before} {
         without wires ($stripped stripped here)"
 }
 
-# Detailed route of a database whose untouched nets keep their wires. The router counts a net
-# that has wires when it first reads the database as routed, and its first three iterations
-# leave such nets alone. Their guides must go, though: track assignment would lay new wires over
-# the old ones, which ended the first iteration on full-3 with tens of thousands of shorts.
-# A pin that straddles a worker boundary, with its wire on one side and all the access points of
-# this session on the other, stops the router with DRT-1231 (RESET_B of sdfrtp_1 flops on
-# full-3's reset nets). That net loses its wires, gets its guides back from the guide file, and
-# the route starts again on the pin access of the first attempt.
-proc eco_detailed_route {iterations guide_file} {
-    global build_dir
+# Detailed route of an ECO database, each attempt in an openroad session of its own
+#
+# The router counts a net that has wires when it reads the database as routed, and its first
+# three iterations leave such nets alone. Their global-route guides must go, though: track
+# assignment would lay new wires over the old ones, which ended the first iteration on full-3
+# with tens of thousands of shorts.
+#
+# DRT-1231 (a pin without an access point) stops the router on nets that the ECO did not touch.
+# Such a pin straddles a worker boundary, with its old wire on one side and every access point of
+# the new session on the other. On full-3 each one was RESET_B of an sdfrtp_1 flop, so the nets
+# on reset and set pins lose their wires from the start and are routed again from their old
+# guides. Any other net that DRT-1231 names loses its wires as well, and the route starts again
+# in a fresh session, because a retry in the same session kept the half-routed state of the
+# stopped one and ended with 7,294 violations.
+proc route_eco {database output} {
+    global build_dir root eco_route_attempts
     set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 12} {incr attempt} {
-        set cleared 0
-        foreach net [$block getNets] {
-            if {[$net getWire] ne "NULL"} {
-                $net clearGuides
-                incr cleared
+
+    set strip {}
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                lappend strip [$net getName]
+                break
             }
         }
-        puts "eco: route attempt $attempt, $cleared routed nets without guides"
-        set command [list detailed_route -output_drc $build_dir/5_3_eco_drc.rpt \
-            -droute_end_iter $iterations -verbose 1]
-        if {$attempt > 1} {
-            lappend command -no_pin_access
+    }
+
+    set script $build_dir/5_3_eco_route.tcl
+    for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+        set channel [open $script w]
+        puts $channel [list source $root/flow/config.tcl]
+        puts $channel [list source $root/flow/eco_common.tcl]
+        puts $channel [list route_session $database $strip $output]
+        close $channel
+        set log $build_dir/5_3_eco_route_$attempt.log
+        file delete $output
+        puts "eco: route attempt $attempt, [llength $strip] untouched nets lose their wires,\
+            log in [file tail $log]"
+        set failed [catch {exec [info nameofexecutable] -no_init -no_splash -exit $script >& $log}]
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        foreach line [split $text \n] {
+            if {[string match "eco: *" $line]} {
+                puts $line
+            }
         }
-        if {![catch {tee -variable route_log $command} message]} {
+        if {!$failed && [file exists $output]} {
+            set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+            puts "eco: route attempt $attempt ended with [lindex $counts end] violations"
             return
         }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
         if {[llength $pins] == 0} {
-            error $message
+            error "eco: detailed route failed, see $log"
         }
+        set found {}
         foreach {line pin} $pins {
             set split [string last / $pin]
             set term [string range $pin [expr {$split + 1}] end]
@@ -217,12 +260,55 @@ proc eco_detailed_route {iterations guide_file} {
             } else {
                 error "eco: pin $pin of DRT-1231 not found"
             }
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+            if {[$net getName] in $found} {
+                continue
             }
+            if {[$net getWire] eq "NULL" || [$net getName] in $strip} {
+                error "eco: DRT-1231 at pin $pin, whose net [$net getName] has no old wires, see $log"
+            }
+            lappend found [$net getName]
             puts "eco: route attempt $attempt stopped at pin $pin, net [$net getName] loses its wires"
         }
-        read_guides $guide_file
+        set strip [concat $strip $found]
     }
-    error "eco: detailed route stopped with DRT-1231 in each of 12 attempts"
+    error "eco: detailed route stopped with DRT-1231 in each of $eco_route_attempts attempts"
+}
+
+# One route attempt, then the antenna check, fill and power connections
+proc route_session {database strip output} {
+    global build_dir eco_threads signal_layers clock_layers eco_route_iterations fill_masters
+    set_thread_count $eco_threads
+    read_db $database
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set block [ord::get_db_block]
+
+    foreach name $strip {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+            incr cleared
+        }
+    }
+    puts "eco: $cleared nets keep their wires and lose their guides"
+    mark_time "reading"
+
+    detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter $eco_route_iterations \
+        -verbose 1
+    mark_time "detailed route"
+
+    set antenna_nets [check_antennas -report_file $build_dir/5_3_eco_antenna.rpt]
+    puts "eco: $antenna_nets nets over the antenna rules"
+    mark_time "antenna check"
+
+    filler_placement $fill_masters
+    global_connect
+    check_placement -verbose
+    write_db $output
+    mark_time "fill"
 }

@@ -26,6 +26,7 @@ if {$extracted} {
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_3_eco_$corner.spef
 }
+mark_time "extraction and parasitics"
 
 # Scan shift constraints
 # Each mode is timed and repaired in a session of its own. Both modes loaded as scenes of one
@@ -35,6 +36,7 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 slack_summary "shift before"
+mark_time "slack"
 
 # Repair
 # Shift has 40 ns of setup slack to spare, so only hold is repaired here.
@@ -45,8 +47,10 @@ foreach {layer adjustment} $layer_adjustment {
 global_route -start_incremental -allow_congestion
 set before [cell_states]
 repair_timing -hold -hold_margin $hold_margin
+mark_time "hold repair"
 legalize_changes $before
 global_route -end_incremental -allow_congestion -congestion_iterations 10
+mark_time "legalization and global route"
 slack_summary "shift after repair"
 
 write_db $build_dir/5_3_eco_shift.odb

@@ -244,6 +244,16 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 7,294 after the shift step's route (927 before); ``DRT-1231``
      - 2,266 added, 6,176 resized
      - not read
+   * - ``eco-2``
+     - see the record
+     - ECO on ``full-3``'s route; shift change routed, functional route stopped in iteration 5
+     - -3.313 on estimates after repair (from -7.491 extracted)
+     - not read
+     - shift +0.050 at ff after route and extraction
+     - not run
+     - 1,041 after the shift change's route (927 before); functional 39,468 after 5 iterations
+     - 286 hold buffers (shift); 2,266 added, 6,176 resized (func)
+     - not read
    * - ``b4`` (*route-7*)
      - 7d9b9b8
      - global route, clk_core trunk round the rows, pin east
@@ -307,6 +317,8 @@ Records
 - ``route-7.rst``: trials for the fourth pass: wire values fitted to the extraction, the clock
   port nets, antenna repair on the global route, and clk_core's trunk round the macro rows
 - ``full-4.rst``: the fourth full pass from a clean checkout, up to its detailed route, which was stopped
+- ``eco-2.rst``: the ECO stage as an incremental route in sessions of its own, reset nets
+  stripped against ``DRT-1231``, and why the functional change on ``full-3`` is too large
 - ``cts-3.rst``: where clk_core's insertion delay went, a lower bound, and a tree built by hand
   that meets 3.5 ns at ss on the global route
 - ``eco-1.rst``: the ECO stage on a routed database, why its route rerouted everything, and
