@@ -245,7 +245,7 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 2,266 added, 6,176 resized
      - not read
    * - ``eco-2``
-     - see the record
+     - 4b5cae4
      - ECO on ``full-3``'s route; shift change routed, functional route stopped in iteration 5
      - -3.313 on estimates after repair (from -7.491 extracted)
      - not read
