@@ -98,9 +98,10 @@ foreach name [array names pin] {
 puts "pins: [array size pin] rows, [dict size $design_ports] ports in the netlist"
 
 # Plan, edge by edge in order of position
-# North: AHB and clk_fab west, reset, test, scan and clk_core in the middle, switch east.
+# North: AHB and clk_fab west, reset, test and scan in the middle, switch east.
 # South: CAN channels 0 to 3, Ethernet with the receive clocks, clk_can and the Q-channel in the
-# middle, CAN channels 4 to 7. West and east: DMA eastbound low, westbound above.
+# middle, CAN channels 4 to 7. West and east: DMA eastbound low, westbound above, with clk_core
+# on the east edge between dma_e_in[33] and dma_e_in[34].
 proc matching {pattern} {
     global pin
     return [lsort -dictionary [array names pin $pattern]]
@@ -119,7 +120,7 @@ proc can_channel {k} {
 }
 set groups(north) [list \
     ahb [concat clk_fab [matching ahb_*]] \
-    test [concat rst_n test_mode scan_en [matching scan_in*] clk_core [matching scan_out*]] \
+    test [concat rst_n test_mode scan_en [matching scan_in*] [matching scan_out*]] \
     switch [matching sw_*]]
 set groups(south) {}
 for {set k 0} {$k < 4} {incr k} {
@@ -131,7 +132,9 @@ for {set k 4} {$k < 8} {incr k} {
     lappend groups(south) can$k [can_channel $k]
 }
 set groups(west) [list dma_eastbound [matching dma_w_in*] dma_westbound [matching dma_w_out*]]
-set groups(east) [list dma_eastbound [matching dma_e_out*] dma_westbound [matching dma_e_in*]]
+set westbound [matching dma_e_in*]
+set groups(east) [list dma_eastbound [matching dma_e_out*] \
+    dma_westbound [concat [lrange $westbound 0 33] clk_core [lrange $westbound 34 end]]]
 
 set layer_of {north met2 south met2 west met3 east met3}
 set track {met2 {0.46 0.23} met3 {0.68 0.34}}
