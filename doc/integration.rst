@@ -27,8 +27,8 @@ edges and from the south end of the west and east edges.
      - ``clk_fab``, the AHB-Lite slave
      - 154.8 to 1,178.8
    * - north
-     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``clk_core``, ``scan_out[7:0]``
-     - 1,248.2 to 1,566.5
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 1,248.7 to 1,566.1
    * - north
      - switch stream
      - 1,644.3 to 2,651.7
@@ -43,14 +43,14 @@ edges and from the south end of the west and east edges.
      - to 2,746.4
    * - west and east
      - ``dma_w_in[111:0]`` (west) and ``dma_e_out[111:0]`` (east)
-     - 3.7 to 358.7
+     - 3.7 to 358.0
    * - west and east
-     - ``dma_w_out[67:0]`` (west) and ``dma_e_in[67:0]`` (east)
-     - 768.1 to 1,169.9
+     - ``dma_w_out[67:0]`` (west) and ``dma_e_in[67:0]`` (east), with ``clk_core`` on the east
+       edge at 968.66 between ``dma_e_in[33]`` and ``dma_e_in[34]``
+     - 767.4 to 1,169.9
 
-The table gives the pins of the released layout. The flow now puts ``clk_core`` on the east
-edge in channel AB instead, at y 968.66 um between ``dma_e_in[33]`` and ``dma_e_in[34]``, so that
-its trunk crosses no macro row, and the next layout will have it there.
+The table gives the pins of the released layout. ``clk_core`` is on the east edge in channel AB,
+so that its tree crosses no macro row on the way from the pin to the registers.
 
 Each DMA bus sits at the same height on both edges, so a neighbour on either side can run the
 pass-through straight across. The eastbound bus lies below the filter row and the westbound bus

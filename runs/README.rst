@@ -234,6 +234,16 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 961 router violations after 16 iterations, 905 at 90% of the 17th; stopped
      - 64,319 placed, 70,424 after global route
      - 26.5% placed, 29.9% after global route
+   * - ``full-5``
+     - bba4bd4
+     - sign-off on the routed layout (SIGNOFF OPEN)
+     - -1.756 extracted (-1.885 at global route)
+     - -435
+     - func met; shift -0.089 at ff (one endpoint)
+     - 190 before repair
+     - 1,037 router violations after 15 iterations; 268 KLayout markers
+     - 64,349 placed, 69,723 after global route
+     - 26.5% placed, 29.6% after global route
    * - ``eco-1``
      - a1840c3
      - ECO on ``full-3``'s route; shift step routed, functional route stopped
@@ -321,6 +331,8 @@ Records
   stripped against ``DRT-1231``, and why the functional change on ``full-3`` is too large
 - ``cts-3.rst``: where clk_core's insertion delay went, a lower bound, and a tree built by hand
   that meets 3.5 ns at ss on the global route
+- ``full-5.rst``: the fifth full pass from a clean checkout, its capped detailed route, the
+  whole sign-off run and the release run on its layout
 - ``eco-1.rst``: the ECO stage on a routed database, why its route rerouted everything, and
   ``DRT-1231``
 - ``bench-1.rst``: the decision rate of the workload run
