@@ -236,7 +236,7 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 26.5% placed, 29.9% after global route
    * - ``full-5``
      - bba4bd4
-     - sign-off on the routed layout (SIGNOFF OPEN)
+     - sign-off on the routed layout (SIGNOFF OPEN; release run SIGNOFF FAIL)
      - -1.756 extracted (-1.885 at global route)
      - -435
      - func met; shift -0.089 at ff (one endpoint)

@@ -179,3 +179,13 @@ the global route had -1.885 ns. The shift hold miss is the Q-channel request, an
 input, into its synchronizer, which shift mode times because every clock is the scan clock. Of
 the 319 slew lines over the limit at ss in the report, 99 are the DMA pass-through outputs
 ``dma_e_out`` on the east edge. The rest were not read one by one.
+
+Release run
+-----------
+
+``signoff run signoff/sennar_gfw.toml --release -j 6 --out build/signoff_release`` on the same
+build, started while the recording run was ending, read the new ``runs/signoff.csv`` and ends
+``SIGNOFF FAIL sennar_gfw (not signed off): 21 passed; failed: routing, antenna, drc, lvs, slack,
+clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults``. The record
+check passes, and the eight failures are the eight open checks of the whole run, each on the
+pending list. Release 1.0 therefore goes out as not signed off.
