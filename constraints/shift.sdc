@@ -74,9 +74,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # Scan flop D pins
-# Hold is not checked from a register into the D pin of a scan flop, because scan_en holds every
-# SCE pin at 1 here, so each flop loads SCD and no D path carries data. Most of these paths are
-# clock crossings, timed only because the five clocks are one in this mode. Paths from the ports
-# and the shift paths into SCD keep their checks. scripts/shift_capture_check.tcl proves for every
-# pin named here that its flop selects SCD while scan_en is high.
-set_false_path -hold -from [all_registers -clock_pins] -to [get_pins *_reg/D]
+# Hold is not checked from a register or a data port into the D pin of a scan flop, because
+# scan_en holds every SCE pin at 1 here, so each flop loads SCD and no D path carries data. Most of
+# these paths are clock crossings, timed only because the five clocks are one in this mode, and
+# can_qreq_n into its synchronizer is one from a port. The shift paths into SCD keep their checks.
+# scripts/shift_capture_check.tcl proves for every pin named here that its flop selects SCD while
+# scan_en is high.
+set_false_path -hold -from [concat [all_registers -clock_pins] [all_inputs -no_clocks]] \
+    -to [get_pins *_reg/D]

@@ -1,4 +1,4 @@
-# Timing ECO, second step: functional repair on extracted parasitics, incremental and detailed route
+# ECO, second step: antenna, slew and hold repair on extracted parasitics, incremental and detailed route
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/eco_common.tcl
 set_thread_count $eco_threads
@@ -36,10 +36,27 @@ global_route -start_incremental -allow_congestion
 mark_time "global route start"
 
 set before [cell_states]
-repair_design
+
+# Antennas
+# repair_antennas judges a net by its detailed wires only while every net still has them, so it
+# runs ahead of the other repairs. It strips the wires of each net that gets a diode, and the
+# route sessions route that net again from its old guides.
+set routed_before [routed_net_count]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $eco_antenna_margin
+set routed_after [routed_net_count]
+puts "eco: $routed_after of $routed_before routed nets keep their wires after the antenna repair"
+if {$routed_after < 0.9 * $routed_before} {
+    error "eco: the antenna repair stripped the detailed wires"
+}
+mark_time "antenna repair"
+
+# Slew, capacitance and hold
+# The resizer's own wire length limit left 2.8 mm nets from the DMA pass-through registers to the
+# east edge with 3.7 ns of slew at ss, so the limit is given. Setup is not repaired here: on full-3
+# it resized 6,176 cells and left 28% of the nets to route again (runs/eco-2.rst).
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin \
+    -max_wire_length $eco_max_wire_length
 mark_time "repair_design"
-repair_timing -setup -setup_margin $setup_margin
-mark_time "setup repair"
 repair_timing -hold -hold_margin $hold_margin
 mark_time "hold repair"
 

@@ -7,6 +7,12 @@ if {[info exists env(ECO_THREADS)]} {
     set eco_threads $env(ECO_THREADS)
 }
 
+# Repair
+# The antenna margin keeps the new wires of a repaired net clear of the limit.
+set eco_max_wire_length 1500
+set eco_slew_margin 5
+set eco_antenna_margin 20
+
 # Detailed route
 set eco_route_iterations 10
 set eco_route_attempts 6
@@ -80,6 +86,17 @@ proc slack_summary {label} {
         lappend lines $line
     }
     return $lines
+}
+
+# Signal nets that have detailed wires
+proc routed_net_count {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            incr count
+        }
+    }
+    return $count
 }
 
 # Master, location, orientation and signal nets of every instance, by name
