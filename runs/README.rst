@@ -294,6 +294,16 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - not read
      - 28.8% after the trees
+   * - ``timing-1``
+     - 0ae875b with ``runs/timing-1.patch``
+     - global route, three RTL changes on the longest logic (not adopted)
+     - -2.640 at global route (-2.421 after placement)
+     - -703
+     - +0.050 at ff after global route
+     - 819 before repair
+     - not run
+     - 54,014 synthesized
+     - not read
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -333,6 +343,8 @@ Records
   that meets 3.5 ns at ss on the global route
 - ``full-5.rst``: the fifth full pass from a clean checkout, its capped detailed route, the
   whole sign-off run and the release run on its layout
+- ``timing-1.rst``: setup at ss by path class at global route, and three RTL changes that
+  shorten the logic but not the grant cycle's wires (not adopted; the patch is kept)
 - ``eco-1.rst``: the ECO stage on a routed database, why its route rerouted everything, and
   ``DRT-1231``
 - ``bench-1.rst``: the decision rate of the workload run
