@@ -294,6 +294,26 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - not read
      - 28.8% after the trees
+   * - ``eco-3`` (*B*)
+     - c5e1f7d, settings changed
+     - ECO on ``full-5``'s route: antennas, slew with 1.5 mm wires, hold; routed
+     - -13.124 after route and extraction (-1.756 before)
+     - -752
+     - +0.051 at ff after route and extraction
+     - not run
+     - 3,344 after 11 iterations (1,037 before)
+     - 583 diodes, 172 buffers, 25 resized
+     - not read
+   * - ``eco-3`` (*C*)
+     - c5e1f7d, settings changed
+     - ECO on ``full-5``'s route: antennas and hold; routed; 7 antenna nets left (251 before)
+     - -1.608 after route and extraction (-1.756 before)
+     - -430
+     - +0.051 at ff after route and extraction
+     - not run
+     - 2,003 after 11 iterations (1,037 before)
+     - 583 diodes
+     - not read
    * - ``timing-1``
      - 0ae875b with ``runs/timing-1.patch``
      - global route, three RTL changes on the longest logic (not adopted)
@@ -343,6 +363,8 @@ Records
   that meets 3.5 ns at ss on the global route
 - ``full-5.rst``: the fifth full pass from a clean checkout, its capped detailed route, the
   whole sign-off run and the release run on its layout
+- ``eco-3.rst``: the shift-mode exemption for data ports into scan flops' D pins, why the DMA
+  outputs keep their slew, and antenna and slew repair on ``full-5``'s routed layout
 - ``timing-1.rst``: setup at ss by path class at global route, and three RTL changes that
   shorten the logic but not the grant cycle's wires (not adopted; the patch is kept)
 - ``eco-1.rst``: the ECO stage on a routed database, why its route rerouted everything, and
