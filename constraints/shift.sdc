@@ -32,13 +32,21 @@ foreach clock {clk_core clk_fab clk_can rx_clk0 rx_clk1} {
 }
 set budget 10.0
 
-# clk_core: switch stream, Q-channel, reset and test controls
-set core_inputs [get_ports {sw_tready can_qreq_n rst_n test_mode scan_en}]
+# clk_core: switch stream, Q-channel answers, reset and test controls
+set core_inputs [get_ports {sw_tready rst_n test_mode scan_en}]
 set core_outputs [get_ports {sw_tdata[*] sw_tkeep[*] sw_tlast sw_tvalid can_qaccept_n can_qdeny can_qactive}]
 set_input_delay {*}$outside(clk_core) -max $budget $core_inputs
 set_input_delay {*}$outside(clk_core) -min 0.0 $core_inputs
 set_output_delay {*}$outside(clk_core) -max $budget $core_outputs
 set_output_delay {*}$outside(clk_core) -min 0.0 $core_outputs
+
+# Q-channel request
+# can_qreq_n is asynchronous and lands on a synchronizer, as in functional use, so it gets one
+# shift period from the pin and the input delay only marks its first flop as constrained. That
+# flop is a scan flop whose D pin carries no data in shift (see below), so hold is not checked.
+set_input_delay -clock clk_core 0.0 [get_ports can_qreq_n]
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports can_qreq_n]
+set_false_path -hold -from [get_ports can_qreq_n] -to [get_pins *_reg/D]
 
 # clk_fab: AHB-Lite and DMA pass-through
 set fab_inputs [get_ports -filter "direction == input" {ahb_* dma_*}]
@@ -74,11 +82,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # Scan flop D pins
-# Hold is not checked from a register or a data port into the D pin of a scan flop, because
-# scan_en holds every SCE pin at 1 here, so each flop loads SCD and no D path carries data. Most of
-# these paths are clock crossings, timed only because the five clocks are one in this mode, and
-# can_qreq_n into its synchronizer is one from a port. The shift paths into SCD keep their checks.
-# scripts/shift_capture_check.tcl proves for every pin named here that its flop selects SCD while
-# scan_en is high.
-set_false_path -hold -from [concat [all_registers -clock_pins] [all_inputs -no_clocks]] \
-    -to [get_pins *_reg/D]
+# Hold is not checked from a register into the D pin of a scan flop, because scan_en holds every
+# SCE pin at 1 here, so each flop loads SCD and no D path carries data. Most of these paths are
+# clock crossings, timed only because the five clocks are one in this mode. Paths from the ports
+# and the shift paths into SCD keep their checks. scripts/shift_capture_check.tcl proves for every
+# pin named here that its flop selects SCD while scan_en is high.
+set_false_path -hold -from [all_registers -clock_pins] -to [get_pins *_reg/D]
