@@ -170,8 +170,9 @@ pins, the unit cell areas and the core of 2,794.50 x 2,102.56 um. Track counts u
      - serious
      - Make the north band about 10% (87 um, 49% dense) and the south band 35% (35% dense), and
        fence the switch stream flops against the north edge.
-     - not fixed: in ``full-3`` the north band is 1.2% dense and the switch stream flops sit
-       in the channels below it; their port paths are judged by the sign-off slack check
+     - not fixed: in ``full-6`` the north band is 2.9% dense after the global route and the
+       switch stream flops sit in the channels below it; their port paths pass the sign-off
+       slack check (output setup +4.013 ns at ss)
    * - FP-2
      - The specification asks for 44% at about 1.3:1, and the flow sizes the core for 24%. The
        core is 5.88 mm2 against 4.45 mm2 at 44%, and global routing still overflows by 2,940
@@ -182,7 +183,7 @@ pins, the unit cell areas and the core of 2,794.50 x 2,102.56 um. Track counts u
        insert bus then crosses row A instead of eight 46-bit heads, so about 600 to 1,020 wires
        cross at 44%, and the south band grows to hold the queues. Until 44% routes, list
        utilization and outline as pending with the best figure.
-     - not fixed: utilization and outline pending (``route-3`` to ``route-6``, ``full-3``)
+     - not fixed: utilization and outline pending (``route-3`` to ``route-6``, ``full-6``)
    * - FP-3
      - The stated core does not give 24%. Its free area of 3,405,500 um2 holds the 871,056 um2
        of placed cells at 25.6%, and only the 810,285 um2 of scan cells without the 7.5%
@@ -190,7 +191,7 @@ pins, the unit cell areas and the core of 2,794.50 x 2,102.56 um. Track counts u
      - minor
      - Give one measure of utilization and the core that follows from it.
      - the flow reports one measure, the cells' share of the free area (``flow/report.tcl``):
-       24.0% placed and 25.6% after the trees in ``full-3``
+       26.5% placed and 28.8% after the trees in ``full-6``
    * - FP-4
      - The switch stream budget omits the 0.4 ns uncertainty: 13.333 - 6.5 - 0.4 = 6.43 ns, not
        6.8 ns. On an output, the launch clock's insertion delay (3.5 ns, 3.68 ns with OCV) and
@@ -200,7 +201,8 @@ pins, the unit cell areas and the core of 2,794.50 x 2,102.56 um. Track counts u
      - Restate both budgets with uncertainty and insertion delay. Both still meet if the
        output flops stay next to their pins.
      - not restated; the port paths are judged with their uncertainty and the built trees by
-       the sign-off slack and clocks checks on ``full-3``
+       the sign-off slack and clocks checks; on ``full-6`` the clocks check and the slack
+       check's output setup and hold items pass
    * - FP-5
      - The unit table gives the filter banks' lookup port on the bottom face of row A in MX,
        and the row table and text give R0 with that port on top. In R0 the table port (port 0)

@@ -251,7 +251,9 @@ In functional use ``test_mode`` and ``scan_en`` must be held at 0.
 The shift constraints do not check hold from a register into the ``D`` pin of a scan flop,
 because every flop loads ``SCD`` while ``scan_en`` is 1 and those paths carry no data. Most of
 them are crossings between the five domains, which shift mode times only because the clocks are
-one. The shift paths into ``SCD`` and the paths from the ports keep their checks.
+one. The shift paths into ``SCD`` and the paths from the ports keep their checks, apart from
+``can_qreq_n``, which shift mode treats as the asynchronous input it is, as functional mode does:
+one shift period from the pin and no hold check into its synchronizer.
 ``make shift-capture-check`` proves on the final layout that every pin named is the ``D`` pin of
 a scan flop whose ``SCE`` is driven from ``scan_en`` through buffers and inverters with the same
 polarity. Note that a capture cycle with every clock pulsed at once is timed in neither mode.

@@ -801,16 +801,15 @@ The latest register is thus 0.15 to 0.19 ns inside the 3.5 ns limit, and the ske
 inside 0.7 ns. Two global routes of the same database differ by about 0.07 ns. No clock pin is over
 150 ps of slew at tt (the worst is 138 ps).
 
-The hand-built tree has not been through a detailed route, extraction,
-``scripts/clock_tree_check.tcl`` or sign-off's clocks check, and shift mode was not read, so what
-detailed routing costs against the small margin is not known. The hubs, their places and the band
-and x bounds are numbers for this floorplan. A sink that no hub takes stops the stage
-(``clock tree: no hub for band N``), and so does a ``clk_core`` pin that is not on the east edge
-in channel AB.
-
-The layout of run *full-5* (commit bba4bd4) has the previous planned trunk with nine register taps
-and the tree builder below them, and the layout of run *full-3* the tree builder's trunk from a
-pin on the north edge. The hand-built tree is not yet in a routed layout.
+The layout of run *full-6* has this tree routed and extracted. There
+``scripts/clock_tree_check.tcl`` reads its registers and SRAM clock pins at 2.712 to 3.310 ns
+with 0.597 ns of skew at ss in both modes, 1.518 to 1.818 ns at tt and 0.995 to 1.189 ns at ff,
+so the global route's estimate held to within about 0.13 ns. The latest sink is 0.19 ns inside
+3.5 ns and the skew 0.10 ns inside 0.7 ns. Sign-off's clocks check passes, with the worst clock
+pin at 115 ps of slew at tt and clk_core's port registers at most 0.221 ns from their mean at
+ss. The hubs, their places and the band and x bounds are numbers for this floorplan. A sink that
+no hub takes stops the stage (``clock tree: no hub for band N``), and so does a ``clk_core`` pin
+that is not on the east edge in channel AB.
 
 Clock nets route on met3 and met4 with the default rule. A rule of 0.3 um width and 0.6 um spacing
 on the nets that drive tree buffers was tried in the second full pass and again on the third pass's

@@ -324,6 +324,17 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - 54,014 synthesized
      - not read
+   * - ``full-6``
+     - c5e1f7d (flow), 357d7fe (sign-off)
+     - sign-off on the routed layout with clk_core's hand-built tree (SIGNOFF OPEN; release run
+       below)
+     - -2.505 extracted (-2.551 at global route)
+     - -384
+     - met in both modes, +0.031 at ff
+     - 312 before repair
+     - 1,307 router violations after 15 iterations; 340 KLayout markers
+     - 64,349 placed, 69,108 after global route
+     - 26.5% placed, 29.5% after global route
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -362,6 +373,8 @@ Records
 - ``cts-3.rst``: where clk_core's insertion delay went, a lower bound, and a tree built by hand
   that meets 3.5 ns at ss on the global route
 - ``full-5.rst``: the fifth full pass from a clean checkout, its capped detailed route, the
+  whole sign-off run and the release run on its layout
+- ``full-6.rst``: the sixth full pass with clk_core's hand-built tree, its detailed route, the
   whole sign-off run and the release run on its layout
 - ``eco-3.rst``: the shift-mode exemption for data ports into scan flops' D pins, why the DMA
   outputs keep their slew, and antenna and slew repair on ``full-5``'s routed layout
