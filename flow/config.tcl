@@ -115,6 +115,10 @@ set setup_margin 0.0
 # wire values match to about 6% in the median on long nets
 set repair_slew_margin 20
 set repair_cap_margin 20
+# The resizer's own wire length limit left 2.8 mm nets from the DMA pass-through registers to the
+# east edge with up to 4.5 ns of slew at ss on the global route. At 1 mm every slew miss there
+# went (runs/eco-3.rst).
+set repair_max_wire_length 1000
 set hold_margin 0.05
 
 # Fill: decap first, plain fill in what is left

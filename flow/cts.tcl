@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
 
 # Trees
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 # clk_core's tree is built by hand in the channels and row gaps, and the tree builder does the
 # other clocks. Its own trunk crossed the macro rows, which the global route then had to go round,
 # and below hand-placed taps it added four levels of 0.45 ns each at ss.

@@ -22,6 +22,7 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion -congestion_iterations 10 -verbose
 estimate_parasitics -global_routing
 
@@ -29,7 +30,8 @@ estimate_parasitics -global_routing
 # Repair moves cells, so the nets that legalization touched are routed again. The route keeps some
 # overflow, so the incremental router has to be allowed to end with it (GRT-0232 otherwise).
 # One incremental route serves both repairs: each takes about 5 minutes here.
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+    -max_wire_length $repair_max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

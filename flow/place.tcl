@@ -14,12 +14,18 @@ set_estimate_wire_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# NPC spacing (npc.2, 0.27 um)
+# conb_1 has its NPC 0.255 um inside both edges and and2_0 0.16 um inside its left edge, the only
+# two cells of the library that do, so a neighbour whose NPC reaches its own edge comes too close.
+# The full-5 layout had three such markers beside and2_0. Each legalization keeps a site free.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+
 # Global placement
 # The placer gets no routing adjustment, since it would inflate every cell by it. The trial
 # route below sets them. We place for wirelength: the timing-driven mode spent 15 minutes on
 # each of its two reweighting passes here, nearly all in its own repair and rebuffering, which
 # repair_design and repair_timing below redo anyway.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 buffer_ports -inputs -outputs
 
 # Clock and high-fanout nets are marked special while the placer and the repairs run. Every
