@@ -50,7 +50,7 @@ the stage's own ``repair_design`` reported none left. In a session on that datab
      - none
 
 The resizer's own wire length limit lets these nets stand, so the limit is set in the global
-route stage for the next pass (commit 63c5e0e). It took 53 s.
+route stage for the next pass (commit 74c890b). It took 53 s.
 
 Repair on the routed layout
 ---------------------------
