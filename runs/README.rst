@@ -327,7 +327,7 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
    * - ``full-6``
      - c5e1f7d (flow), 357d7fe (sign-off)
      - sign-off on the routed layout with clk_core's hand-built tree (SIGNOFF OPEN; release run
-       below)
+       SIGNOFF FAIL with the record check passing)
      - -2.505 extracted (-2.551 at global route)
      - -384
      - met in both modes, +0.031 at ff

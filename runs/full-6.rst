@@ -131,4 +131,17 @@ next pass pads it by a site on the left, as ``conb_1`` is padded.
 Release run
 -----------
 
-The release run is recorded below once it has ended.
+``signoff run signoff/sennar_gfw.toml --release -j 8 --out build/signoff_release`` on the same
+build, started once the recording run had written ``runs/signoff.csv``, ends ``SIGNOFF FAIL
+sennar_gfw (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, electrical,
+goals; not applicable: lock, frozen, rebuilt, levels, faults``. The record check passes on all
+17 of its items, and the seven failures are the seven open checks of the whole run, each on the
+pending list with the same figures. Release 1.0 therefore goes out as not signed off.
+
+What went unchecked
+-------------------
+
+The pending rows that the two runs quote still carried ``full-5``'s figures, since the list was
+brought to ``full-6`` after them; the check results do not depend on the rows' text. The ECO
+stage was not run on this layout. Power comes from the workload run at tt with the SRAMs'
+power as the limits state it, and the SRAM timing views are typical only, so both are estimates.
