@@ -314,6 +314,16 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 2,003 after 11 iterations (1,037 before)
      - 583 diodes
      - not read
+   * - ``eco-3`` (next pass)
+     - 74c890b
+     - global route with a 1 mm wire length limit on ``repair_design`` and ``and2_0`` padded
+     - -2.242 at global route (-0.777 placed)
+     - -565
+     - +0.048 at ff after global route
+     - 347 before repair
+     - not run; 130 slew pins at ss on global-route parasitics, no DMA output
+     - 64,349 placed, 69,935 after global route
+     - 30.1% after global route
    * - ``timing-1``
      - 0ae875b with ``runs/timing-1.patch``
      - global route, three RTL changes on the longest logic (not adopted)

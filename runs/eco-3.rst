@@ -119,6 +119,17 @@ extraction (``EST-0027``), so the resizer sized the buffers for their pin loads 
 on a long wire of the routed layout is therefore sized blind, which is one more reason to set
 the wire limit where the global route gives the resizer its wires.
 
+The whole flow of commit 74c890b (the same stage scripts as 63c5e0e) was then run to the end of
+the global route stage in a fresh clone, at 4 threads. Placement gave clk_core -0.777 ns at ss
+(389 endpoints) and passed the floorplan check, the trees -0.304 ns. In the global route stage
+``repair_design`` found 764 long wires and put in 1,635 buffers in 1,362 nets, and the stage
+ended with clk_core at -2.242 ns at ss (1,080 endpoints, against -2.551 ns on 914 without the
+limit), hold +0.048 ns at ff, 347 units of overflow before the repair, 69,935 cells and 30.1%.
+Read again with the global route's parasitics, 130 pins are over the slew limit at ss, none of
+them a DMA output (101 of the 298 without the limit were). The rest are gate inputs, SRAM address
+pins and antenna diodes, up to 3.98 ns, and were not diagnosed; the antenna repair runs after
+``repair_design`` and may add them.
+
 Outcome
 -------
 
