@@ -36,8 +36,13 @@ placement (make reported synthesis, floorplan and placement unchanged). The stag
 clones, two for the CAN leaf (one for the transmit register, one for the synchronizer) and one for
 filter bank 1's ``clk0``. Read again from the written ``4_cts.odb`` in the same way, no clock sink
 is over 0.17 ns; the worst register pin is 0.169 ns. The stage's own line printed right after the
-clones read 0.201 ns, on filter bank 1's ``clk0``; the difference from the written database was
-not traced. The stage report is unchanged for clk_core (-0.219 ns, TNS -3.25, 44 endpoints; hold
+clones read 0.201 ns, on filter bank 1's ``clk0``. That line is stale. Read from ``full-9``'s
+``4_cts.odb`` with the constraints read again, as the stage does before its repair, the same pin
+is at 0.073 ns on the clone's net ``clknet_split_3_clkleaf_1400_clk_core`` (and
+``can_tx_last_reg/CLK`` at 0.057 ns), so the timer had not seen the clone's connections when the
+line was printed, and only the later ``read_sdc`` brought it up to date. The line is left as it is
+in the flow for now, because moving it changes the tree stage's inputs under the pass that is
+being routed. The stage report is unchanged for clk_core (-0.219 ns, TNS -3.25, 44 endpoints; hold
 +0.273 ns at ss and +0.053 ns at ff), and clk_can's setup and hold move by 0.11 and 0.015 ns, with
 8.8 ns and 0.46 ns to spare.
 
