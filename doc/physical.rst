@@ -238,6 +238,10 @@ layout.
 
 On the routed and extracted layout of *full-8* the check reads clk_core at 2.724 to 3.369 ns
 with 0.645 ns of skew at ss, and every other clock within its limits, at each corner and mode.
+On *full-9* it fails at ss: clk_core reads 2.700 to 3.409 ns with 0.708 ns of skew, because one
+gated branch's routed net grew by 135 fF, and clk_can reads 0.744 ns of skew, because the leaf
+clones that the tree stage made for slow sinks hang on a branch net whose other leaves then came
+0.2 ns later.
 The layout of *full-5* (commit bba4bd4) had the previous planned trunk with nine register taps
 and the tree builder below them, and clk_core arrived there at up to 5.21 ns.
 

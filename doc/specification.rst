@@ -807,7 +807,11 @@ with 0.645 ns of skew at ss in both modes, 1.495 to 1.883 ns at tt and 0.980 to 
 The latest sink is 0.13 ns inside 3.5 ns and the skew 0.055 ns inside 0.7 ns. No clk_core pin
 is over 150 ps of slew at tt. Sign-off's clocks check fails on that layout only on three clk_can
 pins (155 ps at tt) behind the tree builder's tree; on *full-7* it passed, with the worst clock
-pin at 119 ps and clk_core's port registers at most 0.237 ns from their mean at ss. The hubs, their places and the band and x bounds are numbers for this floorplan. A sink that
+pin at 119 ps and clk_core's port registers at most 0.237 ns from their mean at ss. On *full-9*,
+whose tree stage gives such sinks a clone of their leaf buffer, the clocks check passes (worst
+clock pin 118 ps at tt), but clk_core's skew at ss reads 0.708 ns, 0.008 ns over the limit,
+because the routed net of one gated branch (place 10 of the release list) grew from 184 to
+319 fF. The hubs, their places and the band and x bounds are numbers for this floorplan. A sink that
 no hub takes stops the stage (``clock tree: no hub for band N``), and so does a ``clk_core`` pin
 that is not on the east edge in channel AB.
 

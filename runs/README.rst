@@ -439,13 +439,14 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 68,417 after the trees
      - 29.0% after the trees
    * - ``full-9``
-     - e04d42f
-     - global route with *cts-4*'s tree stage
-     - -2.222 at global route (-0.219 after the trees)
-     - -644
-     - +0.056 at ff after global route
+     - e04d42f (flow), 72dd80c (sign-off)
+     - sign-off on the routed layout with *cts-4*'s leaf clones and fill beside padded cells
+       (SIGNOFF FAIL on the clocks check's stale pending row, seven checks open)
+     - -2.550 extracted (-2.222 at global route)
+     - -608
+     - met in both modes, +0.041 at ff
      - 225 before repair
-     - not run
+     - 669 router violations after 15 iterations; 167 KLayout markers
      - 70,636 after global route
      - 30.6% after global route
 
@@ -515,8 +516,10 @@ Records
 - ``cts-4.rst``: slow clock sinks given a clone of their leaf buffer at the tree stage, and
   ``fill_1`` beside padded cells before fill, for ``full-8``'s clock slew and npc.2 misses (in the
   flow, not yet routed)
-- ``full-9.rst``: the ninth pass's flow (*cts-4*'s changes) built to the end of its global
-  route: overflow 225, clk_core -2.222 ns at ss
+- ``full-9.rst``: the ninth pass (*cts-4*'s leaf clones and fill beside padded cells) routed and
+  signed off: clocks check passes, 669 router violations, setup -2.550 ns at ss, own clock tree
+  check fails on skew at ss (clones load their branch), and the release run; worst paths in
+  ``full-9-paths.txt``
 - ``slew-1.rst``: where the next pass's 130 slew misses at global route come from (nets laid
   again round the full tiles beside row A), a second repair on the routes as laid, and setup by
   path class
