@@ -187,7 +187,10 @@ detailed_placement
 # register at (1019, 224) um from (858, 355) um: 0.20 ns at ss on placement estimates, and 155 ps
 # at tt against sign-off's 150 on the route, where the next sinks of any tree read under 0.17 ns.
 # Each group of sinks over the limit gets a clone of its leaf buffer among them, fed from the
-# leaf buffer's input, so that it stays on the same tree level.
+# leaf buffer's input, so that it stays on the same tree level. The clones load that branch net
+# further (on full-9 its other 18 leaves came 0.2 ns later on the route), so each branch that
+# gets a clone is then split: a second driver, fed from the branch driver's own input, takes the
+# far half of its loads. clk_core's hand-built tree keeps its balance and gets clones only.
 set cts_sink_slew_limit 0.18
 set cts_sink_group 50.0
 proc split_slow_sinks {limit group} {
@@ -218,6 +221,7 @@ proc split_slow_sinks {limit group} {
             continue
         }
         set input [[$driver findITerm A] getNet]
+        lappend ::cloned_branches [$input getName]
         while {[llength $sinks] > 0} {
             set first [lindex $sinks 0]
             set box [$first getBBox]
@@ -260,15 +264,75 @@ proc split_slow_sinks {limit group} {
     }
     return $clones
 }
-estimate_parasitics -placement
-set clones [split_slow_sinks $cts_sink_slew_limit $cts_sink_group]
-detailed_placement
-estimate_parasitics -placement
-set worst 0.0
-foreach pin [all_registers -clock_pins] {
-    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+
+proc centre {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-puts [format "cts: %d leaf clones; worst sink slew %.3f ns at the slow corner on placement estimates" $clones $worst]
+
+proc split_branch {name} {
+    set block [ord::get_db_block]
+    set branch [$block findNet $name]
+    set driver NULL
+    set loads {}
+    foreach iterm [$branch getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads [list $iterm {*}[centre $iterm]]
+        }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]] || [llength $loads] < 4} {
+        puts "cts: $name is not a branch of the tree builder with four loads or more, left as it is"
+        return 0
+    }
+
+    # Halves along the longer side of the loads' box
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis 2
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
+        set axis 1
+    }
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    lassign [centre $driver] dx dy
+    set far_distance -1
+    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$distance > $far_distance} {
+            set far_distance $distance
+            set far [list $group $cx $cy]
+        }
+    }
+    lassign $far group cx cy
+
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_branch_[$driver getName]]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set output [odb::dbNet_create $block clknet_branch_$name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm X] connect $output
+    foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts "cts: [$buffer getName] takes [llength $group] of [llength $loads] loads of $name"
+    return 1
+}
+estimate_parasitics -placement
+set cloned_branches {}
+set clones [split_slow_sinks $cts_sink_slew_limit $cts_sink_group]
+set splits 0
+foreach name [lsort -unique $cloned_branches] {
+    incr splits [split_branch $name]
+}
+detailed_placement
 
 # Port budgets count from the mean arrival at the registers, which exists only now
 set ::clock_tree_built 1
@@ -276,7 +340,13 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # Repair
+# The timer reads the clones' connections only after the constraints are read again.
 estimate_parasitics -placement
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+}
+puts [format "cts: %d leaf clones, %d branches split; worst sink slew %.3f ns at the slow corner on placement estimates" $clones $splits $worst]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

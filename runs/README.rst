@@ -449,6 +449,16 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 669 router violations after 15 iterations; 167 KLayout markers
      - 70,636 after global route
      - 30.6% after global route
+   * - ``cts-5``
+     - 228347f with this record's tree stage, in a scratch clone
+     - clock trees from ``full-9``'s placement, leaf clones and their branch split
+     - -0.219 after the trees (as ``full-8``)
+     - -3.25
+     - +0.053 at ff after the trees
+     - not run
+     - not run
+     - 68,418 after the trees
+     - 29.0% after the trees
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -520,6 +530,8 @@ Records
   signed off: clocks check passes, 669 router violations, setup -2.550 ns at ss, own clock tree
   check fails on skew at ss (clones load their branch), and the release run; worst paths in
   ``full-9-paths.txt``
+- ``cts-5.rst``: leaf clones with their branch split, after sibling leaves and the split alone did
+  not fix the slow pins (tree stage, adopted, not routed)
 - ``slew-1.rst``: where the next pass's 130 slew misses at global route come from (nets laid
   again round the full tiles beside row A), a second repair on the routes as laid, and setup by
   path class
