@@ -167,7 +167,9 @@ build, started once the recording run had written ``runs/signoff.csv``, took 27 
 clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults``. The record
 check passes on all 17 of its items. Clocks fails there on the same stale pending row, and the
 other seven are the open checks of the whole run, each on the pending list. Release 1.0
-therefore goes out as not signed off.
+therefore goes out as not signed off. With the row taken out (commit 228347f), ``signoff run
+signoff/sennar_gfw.toml --only clocks -j 4 --out build/signoff_clocks`` on the same build passes
+34 of 34 items.
 
 What went unchecked
 -------------------
