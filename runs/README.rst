@@ -451,14 +451,14 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 30.6% after global route
    * - ``cts-5``
      - 228347f with this record's tree stage, in a scratch clone
-     - clock trees from ``full-9``'s placement, leaf clones and their branch split
-     - -0.219 after the trees (as ``full-8``)
-     - -3.25
-     - +0.053 at ff after the trees
+     - global route from ``full-9``'s placement, with leaf clones and their branch split
+     - -1.825 at global route (-0.219 after the trees)
+     - -816
+     - +0.044 at ff after global route
+     - 283 before repair
      - not run
-     - not run
-     - 68,418 after the trees
-     - 29.0% after the trees
+     - 70,409 after global route
+     - 30.5% after global route
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
