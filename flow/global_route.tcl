@@ -18,12 +18,20 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global route
+# The router's rip-up and reroute rounds stop as soon as no overflow is left. Capped at 10, the
+# first route of full-10 ended with 283 units, on tiles over filter banks 1 and 2 where no layer
+# has a track, and the detailed route left 390 of its 435 violations in two 30 um squares at those
+# banks' corners; on the same tree database 31 rounds ended with none (runs/route-13.rst). Every
+# route of the stage, the incremental ones and those inside the antenna repair, keeps the cap set
+# here, and each prints its congestion report.
+set grt_congestion_iterations 100
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
-global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion -congestion_iterations 10 -verbose
+global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion \
+    -congestion_iterations $grt_congestion_iterations -verbose
 estimate_parasitics -global_routing
 
 # Timing repair on global-route parasitics
@@ -36,7 +44,9 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -verbose \
+    -congestion_iterations $grt_congestion_iterations \
+    -congestion_report_file $build_dir/5_1_grt_congestion_repair.rpt
 
 # Antennas
 # Repaired here, before the detailed route, with jumpers and diodes; the diodes are legalized by
@@ -55,7 +65,8 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
     -max_wire_length $repair_max_wire_length
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -verbose \
+    -congestion_iterations $grt_congestion_iterations \
     -congestion_report_file $build_dir/5_1_grt_congestion_slew.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 
