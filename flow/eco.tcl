@@ -62,7 +62,8 @@ mark_time "hold repair"
 
 legalize_changes $before
 mark_time "legalization"
-global_route -end_incremental -allow_congestion -congestion_iterations 10
+# As in the global route stage, the rip-up rounds go on until no overflow is left (runs/route-13.rst).
+global_route -end_incremental -allow_congestion -congestion_iterations 100 -verbose
 mark_time "incremental global route"
 slack_summary "func after repair"
 

@@ -49,7 +49,8 @@ set before [cell_states]
 repair_timing -hold -hold_margin $hold_margin
 mark_time "hold repair"
 legalize_changes $before
-global_route -end_incremental -allow_congestion -congestion_iterations 10
+# As in the global route stage, the rip-up rounds go on until no overflow is left (runs/route-13.rst).
+global_route -end_incremental -allow_congestion -congestion_iterations 100 -verbose
 mark_time "legalization and global route"
 slack_summary "shift after repair"
 
