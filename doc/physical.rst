@@ -244,7 +244,10 @@ clones that the tree stage made for slow sinks hang on a branch net whose other 
 0.2 ns later. The tree stage now splits each branch that feeds a clone, so that a second driver
 takes its far half (*cts-5*). On *full-10*, built with that stage, the check passes at every
 corner and mode: at ss clk_core reads 2.683 to 3.306 ns with 0.623 ns of skew, clk_can 0.550 ns
-and clk_fab 0.619 ns (latest 3.792 ns against 4.0).
+and clk_fab 0.619 ns (latest 3.792 ns against 4.0). *full-11* has the same tree and a global
+route that leaves no overflow, which lays some clock wires round the full tiles beside row A:
+clk_core's skew at ss rises to 0.740 ns (2.739 to 3.479 ns) and the check fails there, while tt,
+ff and the other clocks pass (clk_can 0.652 ns, clk_fab 0.580 ns at ss).
 The layout of *full-5* (commit bba4bd4) had the previous planned trunk with nine register taps
 and the tree builder below them, and clk_core arrived there at up to 5.21 ns.
 
@@ -264,17 +267,30 @@ routes the changed nets in one incremental route. That route must be allowed to 
 overflow left by the first, or it stops with ``GRT-0232``. Antennas are then repaired on the
 global route with diodes and jumpers (``repair_antennas -ratio_margin 30 -allow_congestion``),
 before the detailed route: a repair after it costs a second detailed route of the whole design.
+Every global route of the stage runs up to 100 rip-up rounds and stops when no overflow is left.
+Capped at 10 rounds, as up to *full-10*, the first route ended with 283 units on tiles over
+filter banks 1 and 2, where no layer has a track, and the detailed route piled 390 of its 435
+violations at those banks' corners; without the cap the first route is clean after 31 rounds,
+for 1% more wire (run record *route-13*). Without overflow the router lays a few nets that cross
+row A round it, and the stage's slew repair on the routes as laid comes before the last
+incremental route and antenna repair that lay them, so those nets leave slew and setup misses
+(*full-11*).
 
-Detailed routing is capped at 20 iterations, so that a route that does not converge still ends
-with a database and its report. On the fourth pass that was not enough: the violations fell to
-961 after 16 iterations, but the late iterations spent up to 51 minutes on one worker, and the
-run was stopped in the 17th (run record *full-4*).
+Detailed routing was capped at 15 iterations up to *full-10* and at 20 since, so that a route
+that does not converge still ends with a database and its report. On the fourth pass that was
+not enough: the violations fell to 961 after 16 iterations, but the late iterations spent up to
+51 minutes on one worker, and the run was stopped in the 17th (run record *full-4*). On
+*full-11*, whose global route had no overflow, the 20 iterations took 1 hour 54 minutes and
+ended at 112.
 
 The ECO stage (``make eco``) works on the routed layout with extracted parasitics, in three
 sessions of one mode each, because the resizer saw only one mode's violations with both loaded. The
 first repairs hold in shift, the second repairs the functional mode and routes the changes with
 incremental global and detailed routing and the antenna rounds, and the third reports the shift
-slack of the result. It is not in the chain to the final database.
+slack of the result. It is not in the chain to the final database: on *full-5* its route
+doubled the violations beside the overflowed tiles, and on *full-11*, whose global route had no
+overflow, it took the antenna nets from 243 to 7 but left 675 router violations against 112
+(*route-13*).
 
 Scan
 ----

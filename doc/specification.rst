@@ -814,7 +814,11 @@ because the routed net of one gated branch (place 10 of the release list) grew f
 319 fF. On *full-10*, whose tree stage also splits each branch that feeds a clone, both pass:
 the worst clock pin is 118.6 ps at tt, the port registers are at most 0.269 ns from their mean
 on clk_core at ss, and the project's check reads 0.623 ns of skew on clk_core and 0.550 ns on
-clk_can at ss, the latest clk_core sink at 3.306 ns, 0.19 ns inside 3.5 ns. The hubs, their places and the band and x bounds are numbers for this floorplan. A sink that
+clk_can at ss, the latest clk_core sink at 3.306 ns, 0.19 ns inside 3.5 ns. On *full-11*, the
+same tree under a global route that leaves no overflow, the clocks check still passes (118.65 ps
+at tt, port registers at most 0.198 ns from their mean on clk_core at ss), but clk_core's skew
+at ss reads 0.740 ns, over the 0.7 ns limit, where some clock wires go round the full tiles
+beside row A; the latest sink comes at 3.479 ns. The hubs, their places and the band and x bounds are numbers for this floorplan. A sink that
 no hub takes stops the stage (``clock tree: no hub for band N``), and so does a ``clk_core`` pin
 that is not on the east edge in channel AB.
 

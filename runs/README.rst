@@ -492,6 +492,29 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 358 router violations after 15 iterations
      - 70,544 after global route
      - 30.7% after global route
+   * - ``route-13``
+     - 2cfd441 (``full-10``'s tree database), in a scratch folder
+     - first global route only, up to 50 and 150 rip-up rounds, and ``-use_cugr``
+     - not read
+     - not read
+     - not read
+     - 0 after 31 rounds (283 at 10); 142,563 by CUGR's count
+     - not run
+     - not read
+     - not read
+   * - ``full-11``
+     - 6e747e7
+     - sign-off on the routed layout with the global route run to no overflow (SIGNOFF OPEN,
+       seven checks open, clocks passing; release run SIGNOFF FAIL on the same seven with the
+       record check passing); the ECO stage as a trial on its routed database (675 violations,
+       not taken)
+     - -3.313 extracted (-3.458 at global route)
+     - -1,010
+     - met in both modes, +0.024 at ff
+     - 0 after every route of the stage
+     - 112 router violations after 20 iterations; 65 KLayout markers
+     - 70,658 after global route
+     - 30.6% after global route
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -575,6 +598,13 @@ Records
   halves at the first global route and the route ends at 358 violations, inside the spread of
   passes on one placement, but setup at global route falls to -4.575 ns (not adopted; the patch
   is kept)
+- ``route-13.rst``: the hot spots read at 10 um, the global route's rip-up rounds capped at 10 as
+  their cause, a first route without overflow after 31 rounds, its detailed route (112
+  violations, bank 2's corner clean), and the ECO stage on it (675 violations, not taken)
+- ``full-11.rst``: the eleventh pass (global route without overflow) routed and signed off: 112
+  router violations, 14 shorts, 65 DRC markers and 11 LVS shorts, but setup -3.313 ns at ss and
+  the project's clock tree check over its skew limit, as nets round row A grow; worst paths in
+  ``full-11-paths.txt``
 - ``slew-1.rst``: where the next pass's 130 slew misses at global route come from (nets laid
   again round the full tiles beside row A), a second repair on the routes as laid, and setup by
   path class
