@@ -515,6 +515,17 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 112 router violations after 20 iterations; 65 KLayout markers
      - 70,658 after global route
      - 30.6% after global route
+   * - ``timing-4``
+     - 6e747e7 with ``runs/timing-4.patch``, in a scratch clone
+     - global route stage, a setup repair in its second round (stopped by ``GRT-0228`` in that
+       repair; not adopted)
+     - -3.444 at the start of the second setup repair
+     - -900
+     - not read
+     - 0 after the first two routes
+     - not run
+     - not read
+     - not read
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -605,6 +616,8 @@ Records
   router violations, 14 shorts, 65 DRC markers and 11 LVS shorts, but setup -3.313 ns at ss and
   the project's clock tree check over its skew limit, as nets round row A grow; worst paths in
   ``full-11-paths.txt``
+- ``timing-4.rst``: a setup repair on the global route's routes as laid, which stopped the stage
+  with ``GRT-0228`` inside its incremental window (not adopted; the patch is kept)
 - ``slew-1.rst``: where the next pass's 130 slew misses at global route come from (nets laid
   again round the full tiles beside row A), a second repair on the routes as laid, and setup by
   path class
