@@ -526,6 +526,17 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - not read
      - not read
+   * - ``timing-4`` (order)
+     - 576cb65 with ``runs/timing-4-order.patch``, in a scratch clone
+     - global route stage, the second setup repair ahead of the incremental window (judged at
+       global route, not yet routed)
+     - -2.129 at global route
+     - -619
+     - +0.019 at ff after global route
+     - 0 after every route of the stage
+     - not run
+     - 70,760 after global route
+     - 30.7% after global route
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -616,8 +627,10 @@ Records
   router violations, 14 shorts, 65 DRC markers and 11 LVS shorts, but setup -3.313 ns at ss and
   the project's clock tree check over its skew limit, as nets round row A grow; worst paths in
   ``full-11-paths.txt``
-- ``timing-4.rst``: a setup repair on the global route's routes as laid, which stopped the stage
-  with ``GRT-0228`` inside its incremental window (not adopted; the patch is kept)
+- ``timing-4.rst``: a setup repair on the global route's routes as laid: inside the incremental
+  window it stopped the stage with ``GRT-0228``; ahead of it the stage ends at -2.129 ns with no
+  overflow and no slew miss on the global route (judged at global route, not yet routed; both
+  patches kept)
 - ``slew-1.rst``: where the next pass's 130 slew misses at global route come from (nets laid
   again round the full tiles beside row A), a second repair on the routes as laid, and setup by
   path class

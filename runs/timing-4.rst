@@ -37,10 +37,63 @@ and the setup repair removes buffers as well as adding them; the first round rep
 before it opens its incremental route, and ran without the error on the same database. The
 cause inside the router was not traced.
 
+Second trial: the setup repair ahead of the incremental window
+---------------------------------------------------------------
+
+``runs/timing-4-order.patch`` on commit 576cb65, whose flow scripts are 6e747e7's: the second
+round's setup repair runs before ``global_route -start_incremental``, in the first round's order,
+and the slew, capacitance and hold repairs stay inside the window. Run by ``make global-route``
+in the same scratch clone, alone on the machine but for an analysis session, from 05:16 to 05:50
+(34 minutes).
+
+The stage ended. The second setup repair started from -4.022 ns at ss (1,528 endpoints, filter
+bank 3's address worst) on the routes as laid and ended at -1.618 ns (975 endpoints) with 152
+buffers added, 48 removed, 430 cells resized and 128 pin swaps; the second ``repair_design``
+then put 391 buffers in 440 nets and the hold repair 7 buffers. Every route of the stage ended
+without overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of the global route stage
+     - ``full-10``
+     - ``full-11``
+     - this trial
+   * - overflow
+     - 283 at the first route
+     - 0
+     - 0
+   * - clk_core setup at ss
+     - -1.825 ns, TNS -815.7 ns, 1,331 endpoints
+     - -3.458 ns, TNS -1,148.1 ns, 1,533 endpoints
+     - -2.129 ns, TNS -619.0 ns, 1,043 endpoints
+   * - clk_core hold at ff
+     - +0.044 ns
+     - +0.013 ns
+     - +0.019 ns
+   * - pins over the slew limit at ss, global-route parasitics
+     - 19
+     - 16
+     - none
+   * - cells, utilization
+     - 70,409, 30.5%
+     - 70,658, 30.6%
+     - 70,760, 30.7%
+
+Its worst path class is a CAN receive FIFO's read register to the slot pool (-2.129 ns, 64
+endpoints; -1.495 ns on ``full-10`` at global route); the CAN queues among themselves read
+-1.241 ns (-1.712 ns) and the queues to the release logic -0.997 ns (-1.570 ns). Slew and
+endpoints were read in an OpenSTA session of its own on the stage's database with the global
+route's parasitics, as for the other two columns.
+
 Decision
 --------
 
-Not adopted; the patch is kept. A setup repair on the routes as laid should follow the first
-round's order: the repairs first, then ``global_route -start_incremental``, legalization and
-the incremental route. Whether it recovers what the nets laid round row A cost is not known: the
-ECO trial of *route-13* showed that buffering them after the detailed route does not.
+The first variant is not adopted. The second is judged at global route only: it takes the
+overflow-free route back to fewer failing endpoints and less TNS than ``full-10`` and leaves no
+slew miss on the global route, with the worst slack 0.3 ns behind ``full-10``'s. It has not been
+routed, so it is not in the flow: the README's figures come from the flow that was routed and
+signed off. Routing it, and reading its clock skew, slew and setup after extraction, is the next
+pass. Buffering the nets laid round row A after the detailed route did not recover their setup
+(*route-13*); this variant repairs them before the detailed route, where the setup repair can
+also resize, clone and swap the cells at their ends.
