@@ -1,5 +1,5 @@
 route-13: the global route's rip-up rounds, and the hot spots that they leave
-==========================================================================
+=============================================================================
 
 On ``full-10`` 390 of the 435 router violations sit in two 100 um squares beside row A's middle
 gap. Four changes to the floorplan and the density caps there moved the count within the spread
