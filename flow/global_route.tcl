@@ -60,6 +60,7 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_c
 # row A, some for six times their length, so slew and hold are repaired once more on the routes
 # as they are, and the antennas of the nets that this changes are repaired again (runs/slew-1.rst).
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
     -max_wire_length $repair_max_wire_length
