@@ -272,9 +272,12 @@ Capped at 10 rounds, as up to *full-10*, the first route ended with 283 units on
 filter banks 1 and 2, where no layer has a track, and the detailed route piled 390 of its 435
 violations at those banks' corners; without the cap the first route is clean after 31 rounds,
 for 1% more wire (run record *route-13*). Without overflow the router lays a few nets that cross
-row A round it, and the stage's slew repair on the routes as laid comes before the last
-incremental route and antenna repair that lay them, so those nets leave slew and setup misses
-(*full-11*).
+row A round it, and on *full-11* those nets left slew and setup misses (-3.458 ns at ss at the
+end of the stage), because the stage's only setup repair came before the route that laid them.
+Since *timing-4* the stage repairs setup a second time on the routes as laid, ahead of the
+incremental route in which slew and hold are repaired again: the stage then ends at -2.129 ns
+at ss (1,043 endpoints) with no overflow and no pin over its slew limit. The setup repair cannot
+run inside that incremental route: there it stopped the stage with ``GRT-0228``.
 
 Detailed routing was capped at 15 iterations up to *full-10* and at 20 since, so that a route
 that does not converge still ends with a database and its report. On the fourth pass that was
