@@ -537,6 +537,29 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - 70,760 after global route
      - 30.7% after global route
+   * - ``route-14``
+     - 6e747e7, in a scratch folder
+     - the violating nets of ``full-11``'s detailed route laid again on its routed database (not
+       adopted)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 156 router violations after 16 iterations (112 before)
+     - not read
+     - not read
+   * - ``full-12``
+     - a70bb7b
+     - sign-off on the routed layout with the second setup repair at global route (SIGNOFF OPEN,
+       seven checks open, clocks passing; release run SIGNOFF FAIL on the same seven with the
+       record check passing)
+     - -1.940 extracted (-2.129 at global route)
+     - -510
+     - met in both modes, +0.025 at ff
+     - 0 after every route of the stage
+     - 63 router violations after 20 iterations; 49 KLayout markers
+     - 70,760 after global route
+     - 30.7% after global route
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -627,6 +650,11 @@ Records
   router violations, 14 shorts, 65 DRC markers and 11 LVS shorts, but setup -3.313 ns at ss and
   the project's clock tree check over its skew limit, as nets round row A grow; worst paths in
   ``full-11-paths.txt``
+- ``route-14.rst``: the violating nets of ``full-11``'s detailed route laid again on the routed
+  database: ``DRT-1231`` strips reset nets with them and the route ends with 156 violations
+- ``full-12.rst``: the twelfth pass (second setup repair at global route) routed and signed off:
+  setup -1.940 ns at ss, 7 slew pins at ss, 63 router violations at the ``a222oi_1`` cluster, 2
+  shorts, 49 DRC markers and 2 LVS shorts; worst paths in ``full-12-paths.txt``
 - ``timing-4.rst``: a setup repair on the global route's routes as laid: inside the incremental
   window it stopped the stage with ``GRT-0228``; ahead of it the stage ends at -2.129 ns with no
   overflow and no slew miss on the global route (judged at global route, not yet routed; both
