@@ -247,7 +247,8 @@ corner and mode: at ss clk_core reads 2.683 to 3.306 ns with 0.623 ns of skew, c
 and clk_fab 0.619 ns (latest 3.792 ns against 4.0). *full-11* has the same tree and a global
 route that leaves no overflow, which lays some clock wires round the full tiles beside row A:
 clk_core's skew at ss rises to 0.740 ns (2.739 to 3.479 ns) and the check fails there, while tt,
-ff and the other clocks pass (clk_can 0.652 ns, clk_fab 0.580 ns at ss).
+ff and the other clocks pass (clk_can 0.652 ns, clk_fab 0.580 ns at ss). *full-12* reads
+0.745 ns on clk_core at ss (2.722 to 3.467 ns), with the same earliest and latest sinks.
 The layout of *full-5* (commit bba4bd4) had the previous planned trunk with nine register taps
 and the tree builder below them, and clk_core arrived there at up to 5.21 ns.
 
@@ -284,7 +285,8 @@ that does not converge still ends with a database and its report. On the fourth 
 not enough: the violations fell to 961 after 16 iterations, but the late iterations spent up to
 51 minutes on one worker, and the run was stopped in the 17th (run record *full-4*). On
 *full-11*, whose global route had no overflow, the 20 iterations took 1 hour 54 minutes and
-ended at 112.
+ended at 112; on *full-12* they took 1 hour 17 minutes and ended at 63, 61 of them at the
+pins of a cluster of ``a222oi_1`` cells at row A's south-west mouth.
 
 The ECO stage (``make eco``) works on the routed layout with extracted parasitics, in three
 sessions of one mode each, because the resizer saw only one mode's violations with both loaded. The

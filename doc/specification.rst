@@ -818,7 +818,9 @@ clk_can at ss, the latest clk_core sink at 3.306 ns, 0.19 ns inside 3.5 ns. On *
 same tree under a global route that leaves no overflow, the clocks check still passes (118.65 ps
 at tt, port registers at most 0.198 ns from their mean on clk_core at ss), but clk_core's skew
 at ss reads 0.740 ns, over the 0.7 ns limit, where some clock wires go round the full tiles
-beside row A; the latest sink comes at 3.479 ns. The hubs, their places and the band and x bounds are numbers for this floorplan. A sink that
+beside row A; the latest sink comes at 3.479 ns. *full-12*, the same tree again, reads 0.745 ns
+(2.722 to 3.467 ns) with the clocks check passing (115.73 ps at tt, port registers at most
+0.178 ns from their mean on clk_core at ss). The hubs, their places and the band and x bounds are numbers for this floorplan. A sink that
 no hub takes stops the stage (``clock tree: no hub for band N``), and so does a ``clk_core`` pin
 that is not on the east edge in channel AB.
 
