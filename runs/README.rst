@@ -657,8 +657,8 @@ Records
   shorts, 49 DRC markers and 2 LVS shorts; worst paths in ``full-12-paths.txt``
 - ``timing-4.rst``: a setup repair on the global route's routes as laid: inside the incremental
   window it stopped the stage with ``GRT-0228``; ahead of it the stage ends at -2.129 ns with no
-  overflow and no slew miss on the global route (judged at global route, not yet routed; both
-  patches kept)
+  overflow and no slew miss on the global route; the second form was adopted at a70bb7b and
+  routed as ``full-12`` (both patches kept)
 - ``slew-1.rst``: where the next pass's 130 slew misses at global route come from (nets laid
   again round the full tiles beside row A), a second repair on the routes as laid, and setup by
   path class

@@ -97,3 +97,11 @@ signed off. Routing it, and reading its clock skew, slew and setup after extract
 pass. Buffering the nets laid round row A after the detailed route did not recover their setup
 (*route-13*); this variant repairs them before the detailed route, where the setup repair can
 also resize, clone and swap the cells at their ends.
+
+Adoption
+--------
+
+The second variant was committed to the flow as a70bb7b (``flow/global_route.tcl`` byte for byte
+the patched file, so make took the stage's database as it stood) and routed and signed off as
+``full-12``: setup -1.940 ns at ss after extraction (945 endpoints), 7 slew pins at ss and none at
+tt or ff, 63 router violations (run record *full-12*).
