@@ -133,7 +133,6 @@ proc legalize_changes {before} {
     }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
-    set_placement_padding -masters sky130_fd_sc_hd__a222oi_1 -left 1 -right 1
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED

@@ -30,16 +30,6 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
-
-# Pin access
-# a222oi_1 has seven signal pins on li1 in eight sites. Where such cells stand side by side, the
-# detailed route finds no room on met1 for their access: on full-12, 56 of its 63 violations were
-# met1 spacing at a222oi_1 pins, in a cluster of 79 of them at the south-west mouth of row A's
-# middle gap, where the global route has no overflow (runs/full-12.rst). A free site on each side
-# spreads them; the legalization after the first repair applies it, and the incremental route
-# lays the nets of the cells that it moves again.
-set_placement_padding -masters sky130_fd_sc_hd__a222oi_1 -left 1 -right 1
-
 global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -allow_congestion \
     -congestion_iterations $grt_congestion_iterations -verbose
 estimate_parasitics -global_routing
