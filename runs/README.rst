@@ -560,6 +560,17 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 63 router violations after 20 iterations; 49 KLayout markers
      - 70,760 after global route
      - 30.7% after global route
+   * - ``full-13``
+     - 56e0312
+     - sign-off on the routed layout with a free site beside each ``a222oi_1`` (SIGNOFF OPEN,
+       seven checks open; release run stopped; not adopted)
+     - -2.361 extracted (-2.052 at global route)
+     - -656
+     - met in both modes, +0.034 at ff
+     - 0 after every route of the stage
+     - 117 router violations after 20 iterations; 102 KLayout markers
+     - 70,695 after global route
+     - 30.6% after global route
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -655,6 +666,8 @@ Records
 - ``full-12.rst``: the twelfth pass (second setup repair at global route) routed and signed off:
   setup -1.940 ns at ss, 7 slew pins at ss, 63 router violations at the ``a222oi_1`` cluster, 2
   shorts, 49 DRC markers and 2 LVS shorts; worst paths in ``full-12-paths.txt``
+- ``full-13.rst``: a free site beside each ``a222oi_1`` from the global route on: 117 router
+  violations, 94 still at the cluster, setup -2.361 ns (not adopted, taken out again)
 - ``timing-4.rst``: a setup repair on the global route's routes as laid: inside the incremental
   window it stopped the stage with ``GRT-0228``; ahead of it the stage ends at -2.129 ns with no
   overflow and no slew miss on the global route; the second form was adopted at a70bb7b and

@@ -44,4 +44,4 @@ Decision
 Not adopted. A rip-up of the violating nets on the routed database does not clear them, for
 the same reason that the ECO stage's route does not (run record *route-13*): ``DRT-1231`` forces
 reset nets out with them, and the cause at the mouth, pin access among ``a222oi_1`` cells, is
-not changed by routing again. The next pass changes the placement there instead (*full-13*).
+not changed by routing again. The next pass tried space beside those cells instead (*full-13*), which missed as well.
