@@ -17,8 +17,10 @@ check_placement -verbose
 # 2 hours 25 minutes for 15 iterations (982 violations), and the sixteenth alone took 51 minutes
 # on one worker at the south mouth of row A's middle gap (runs/full-4.rst), where the global
 # route had left overflow. With the global route's overflow removed (runs/route-13.rst) the last
-# iterations work on few markers, so the cap is 20.
-detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 19 -verbose 1
+# iterations work on few markers: on full-12 the count still fell from 148 to 63 over the last
+# six of 20 iterations, at about 2 minutes each (runs/full-14.rst), so the cap is 40. The router
+# stops by itself once no violation is left.
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -droute_end_iter 39 -verbose 1
 
 # Antennas are repaired on the global route. A second detailed_route in the same session after
 # repair_antennas (7,166 diodes) routed the whole design again from its guides, and its first
