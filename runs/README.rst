@@ -571,6 +571,18 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 117 router violations after 20 iterations; 102 KLayout markers
      - 70,695 after global route
      - 30.6% after global route
+   * - ``full-14``
+     - e3f625b
+     - sign-off on ``full-12``'s global route with the detailed route capped at 40 iterations in
+       place of 20 (SIGNOFF OPEN, four checks open: antenna, slack, electrical, goals; routing,
+       drc and lvs pass; release run SIGNOFF FAIL on the same four with the record check passing)
+     - -1.940 extracted (-2.129 at global route)
+     - -510
+     - met in both modes, +0.025 at ff
+     - 0 after every route of the stage
+     - 0 router violations after 28 iterations; no KLayout marker
+     - 70,760 after global route
+     - 30.7% after global route
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -668,6 +680,10 @@ Records
   shorts, 49 DRC markers and 2 LVS shorts; worst paths in ``full-12-paths.txt``
 - ``full-13.rst``: a free site beside each ``a222oi_1`` from the global route on: 117 router
   violations, 94 still at the cluster, setup -2.361 ns (not adopted, taken out again)
+- ``full-14.rst``: ``full-12``'s global route with the detailed route let run to 40 iterations:
+  no violation after 28 (the 21st took the mouth from 63 to 7), routing, DRC and LVS pass in
+  sign-off; the router stops with ``DRT-1231`` in any session on the routed layout, even with
+  nothing changed, so the 246 antenna nets stay; worst paths in ``full-14-paths.txt``
 - ``timing-4.rst``: a setup repair on the global route's routes as laid: inside the incremental
   window it stopped the stage with ``GRT-0228``; ahead of it the stage ends at -2.129 ns with no
   overflow and no slew miss on the global route; the second form was adopted at a70bb7b and

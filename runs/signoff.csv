@@ -10,7 +10,7 @@ sennar_gfw,hold_slack_ns,0.025423
 sennar_gfw,max_delays_ns,53.333
 sennar_gfw,period_ns,13.333
 sennar_gfw,power_mw,179.224
-sennar_gfw,setup_slack_ns,-1.94022
+sennar_gfw,setup_slack_ns,-1.94024
 sennar_gfw,synth_cells,54332
 sennar_gfw,timed_endpoints,84229
-sennar_gfw,wire_length_um,7.37522e+06
+sennar_gfw,wire_length_um,7.37529e+06
