@@ -201,9 +201,9 @@ pins, the unit cell areas and the core of 2,794.50 x 2,102.56 um. Track counts u
      - Restate both budgets with uncertainty and insertion delay. Both still meet if the
        output flops stay next to their pins.
      - not restated; the port paths are judged with their uncertainty and the built trees by
-       the sign-off slack and clocks checks; on ``full-8`` to ``full-12`` the clocks
+       the sign-off slack and clocks checks; on ``full-8`` to ``full-14`` the clocks
        check's port skew items and the slack check's output setup and hold items pass (on
-       ``full-9`` to ``full-12`` the clocks check passes every item)
+       ``full-9`` to ``full-14`` the clocks check passes every item)
    * - FP-5
      - The unit table gives the filter banks' lookup port on the bottom face of row A in MX,
        and the row table and text give R0 with that port on top. In R0 the table port (port 0)

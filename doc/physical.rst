@@ -280,13 +280,17 @@ incremental route in which slew and hold are repaired again: the stage then ends
 at ss (1,043 endpoints) with no overflow and no pin over its slew limit. The setup repair cannot
 run inside that incremental route: there it stopped the stage with ``GRT-0228``.
 
-Detailed routing was capped at 15 iterations up to *full-10* and at 20 since, so that a route
-that does not converge still ends with a database and its report. On the fourth pass that was
+Detailed routing was capped at 15 iterations up to *full-10*, at 20 up to *full-13* and at 40
+since, so that a route that does not converge still ends with a database and its report; the
+router stops by itself when no violation is left. On the fourth pass that was
 not enough: the violations fell to 961 after 16 iterations, but the late iterations spent up to
 51 minutes on one worker, and the run was stopped in the 17th (run record *full-4*). On
 *full-11*, whose global route had no overflow, the 20 iterations took 1 hour 54 minutes and
 ended at 112; on *full-12* they took 1 hour 17 minutes and ended at 63, 61 of them at the
-pins of a cluster of ``a222oi_1`` cells at row A's south-west mouth.
+pins of a cluster of ``a222oi_1`` cells at row A's south-west mouth. On *full-14*, the same
+global route with the cap at 40, the first 20 iterations repeated *full-12*'s counts one for
+one, the 21st took the mouth from 63 to 7, and the 28th ended with none, in 1 hour 27 minutes;
+sign-off's routing, DRC and LVS checks pass on that layout.
 
 The ECO stage (``make eco``) works on the routed layout with extracted parasitics, in three
 sessions of one mode each, because the resizer saw only one mode's violations with both loaded. The
@@ -295,7 +299,8 @@ incremental global and detailed routing and the antenna rounds, and the third re
 slack of the result. It is not in the chain to the final database: on *full-5* its route
 doubled the violations beside the overflowed tiles, and on *full-11*, whose global route had no
 overflow, it took the antenna nets from 243 to 7 but left 675 router violations against 112
-(*route-13*).
+(*route-13*). Its route has to strip reset nets because the router stops with ``DRT-1231`` on
+``RESET_B`` pins in any session on a routed layout, even with nothing changed (*full-14*).
 
 Scan
 ----

@@ -820,7 +820,7 @@ at tt, port registers at most 0.198 ns from their mean on clk_core at ss), but c
 at ss reads 0.740 ns, over the 0.7 ns limit, where some clock wires go round the full tiles
 beside row A; the latest sink comes at 3.479 ns. *full-12*, the same tree again, reads 0.745 ns
 (2.722 to 3.467 ns) with the clocks check passing (115.73 ps at tt, port registers at most
-0.178 ns from their mean on clk_core at ss). The hubs, their places and the band and x bounds are numbers for this floorplan. A sink that
+0.178 ns from their mean on clk_core at ss), and so does *full-14*, which has the same global route. The hubs, their places and the band and x bounds are numbers for this floorplan. A sink that
 no hub takes stops the stage (``clock tree: no hub for band N``), and so does a ``clk_core`` pin
 that is not on the east edge in channel AB.
 
