@@ -162,7 +162,11 @@ detailed route, asked whether the router can work on a routed layout at all:
 - the same with ``-no_pin_access``, so that the access points stored in the database are used
   (the pin ``u_regs.count[1326]_reg/RESET_B`` has one): the same two errors at the same point.
 
-So even with nothing changed, a router session on the routed layout stops on ``RESET_B`` pins of
+Both pins belong to ``sdfrtp_1`` flops placed MX, and the database gives each the same preferred
+access point, on met1 at (9.89, 1.53 um) in the cell; ``RESET_B`` of this cell is drawn on met1
+(a bar from 6.4 to 10.2 um along the cell), where most pins of the library are on li1. Why the
+router finds no access point there on a routed layout was not traced further. So even with
+nothing changed, a router session on the routed layout stops on ``RESET_B`` pins of
 ``sdfrtp_1`` flops, as the ECO stage and *route-14* found after changes; the ECO stage strips
 those reset nets and lays them again, which is what broke its route (*route-13*). The 246 nets:
 154 break a rule on met3, 47 on met2, 45 on met1 and 4 on met4 (a net counted once on each layer
