@@ -583,6 +583,17 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 0 router violations after 28 iterations; no KLayout marker
      - 70,760 after global route
      - 30.7% after global route
+   * - ``slew-2``
+     - cbed4f0 with ``runs/slew-2.patch``, in a scratch clone
+     - global route stage with a last slew repair at a 45% margin (stopped in that repair after 25
+       minutes; not adopted)
+     - not read
+     - not read
+     - not read
+     - 0 before the added repair
+     - not run
+     - not read
+     - not read
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -688,6 +699,9 @@ Records
   window it stopped the stage with ``GRT-0228``; ahead of it the stage ends at -2.129 ns with no
   overflow and no slew miss on the global route; the second form was adopted at a70bb7b and
   routed as ``full-12`` (both patches kept)
+- ``slew-2.rst``: the last slew misses read on the global route's estimates (10 against 19 fF of
+  wire on the worst net, 0.811 against 1.138 ns), and a wider last slew repair that did not finish
+  in 25 minutes (stopped, not adopted; the patch is kept)
 - ``slew-1.rst``: where the next pass's 130 slew misses at global route come from (nets laid
   again round the full tiles beside row A), a second repair on the routes as laid, and setup by
   path class
