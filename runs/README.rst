@@ -699,7 +699,7 @@ Records
   window it stopped the stage with ``GRT-0228``; ahead of it the stage ends at -2.129 ns with no
   overflow and no slew miss on the global route; the second form was adopted at a70bb7b and
   routed as ``full-12`` (both patches kept)
-- ``slew-2.rst``: the last slew misses read on the global route's estimates (10 against 19 fF of
+- ``slew-2.rst``: the last slew misses read on the global route's estimates (10 against 17 fF of
   wire on the worst net, 0.811 against 1.138 ns), and a wider last slew repair that did not finish
   in 25 minutes (stopped, not adopted; the patch is kept)
 - ``slew-1.rst``: where the next pass's 130 slew misses at global route come from (nets laid

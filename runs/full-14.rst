@@ -146,7 +146,7 @@ The 7 pins are on three nets: ``_33266_`` (``_69167_``, an ``a222oi_1``, to ``_6
 apart, so the slew is mostly the weak driver's own; the global route stage's last
 ``repair_design`` read them inside its 20% margin on the global route's estimates, and sign-off's
 extraction reads 1.03 to 1.14 ns at ss. Read with OpenSTA on the hand-off netlist and the ss
-SPEF, ``_69167_`` sees an input slew of 0.129 ns and 19 fF of load and gives 1.138 ns: the
+SPEF, ``_69167_`` sees an input slew of 0.129 ns and 19 fF of load (17 fF of it wire) and gives 1.138 ns: the
 ``a222oi_1``, of which the library has only that size, cannot be made stronger, so a buffer
 after it is the repair that ``repair_design`` would need a wider margin to make. Not changed in
 this pass.

@@ -34,21 +34,22 @@ sign-off's extraction of ``full-14``'s routed layout:
    * - ``_33266_`` (``_69167_``, ``a222oi_1``)
      - 10 fF
      - 0.811 ns
-     - 19 fF
+     - 17 fF (19 fF with the pin)
      - 1.138 ns
    * - ``_33380_`` (``_69284_``, ``a222oi_1``)
      - 9 fF
      - 0.787 ns
-     - about 13 fF
+     - 15 fF
      - 1.079 ns
    * - ``_16024_`` (``_48191_``, ``nor2_1``)
      - 22 fF
      - not read at its worst edge
-     - about 30 fF
+     - 31 fF
      - 1.032 ns
 
+The extracted figures come from OpenSTA on the hand-off netlist and the ss SPEF of ``full-14``.
 So the two ``a222oi_1`` nets stand just at the flow's 20% margin (0.8 ns) on the estimates, and
-the detailed route with extraction nearly doubles their wire capacitance. The ``repair_design``
+the detailed route with extraction takes their wire capacitance up by 60 to 70%. The ``repair_design``
 with the 45% margin printed its first progress line and then none for 25 minutes, and the
 session was stopped at 19:34, so no "after" figures exist and no database was written.
 
