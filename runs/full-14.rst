@@ -143,8 +143,8 @@ The slew misses
 The 7 pins are on three nets: ``_33266_`` (``_69167_``, an ``a222oi_1``, to ``_69168_/D``),
 ``_33380_`` (``_69284_``, an ``a222oi_1``, to ``wire3560/A``) and ``_16024_`` (``_48191_``, a
 ``nor2_1``, to two gates). None carries an antenna diode, and the pins lie 55, 36 and 117 um
-apart, so the slew is mostly the weak driver's own; the global route stage's last
-``repair_design`` read them inside its 20% margin on the global route's estimates, and sign-off's
+apart, so the slew is mostly the weak driver's own; on the global route's estimates they stand
+at the stage's 20% margin (run record *slew-2*), and sign-off's
 extraction reads 1.03 to 1.14 ns at ss. Read with OpenSTA on the hand-off netlist and the ss
 SPEF, ``_69167_`` sees an input slew of 0.129 ns and 19 fF of load (17 fF of it wire) and gives 1.138 ns: the
 ``a222oi_1``, of which the library has only that size, cannot be made stronger, so a buffer
