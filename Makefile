@@ -32,7 +32,7 @@ define run_stage
 endef
 
 .PHONY: all macro-views synth floorplan place route-trial cts global-route route eco final views check-floorplan picture \
-        xcheck proof scan-check clock-tree-check own-checks power-sources picture-routed ci ci-mutants ci-flow signoff clean
+        xcheck proof scan-check clock-tree-check own-checks power-sources picture-routed ci ci-mutants ci-flow signoff release clean
 
 all: final
 
@@ -135,9 +135,17 @@ own-checks: xcheck proof scan-check clock-tree-check shift-capture-check check-f
 power-sources: final
 	SOURCES_DB=$(BUILD)/6_final.odb SOURCES_OUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
 
+# Sign-off on 10 cores, then the project's own checks whatever its result; the target fails if
+# either fails. SIGNOFF_FLAGS=--record also writes the run's figures to runs/signoff.csv.
+# The release run applies the release bars to the same build, in a folder of its own.
+SIGNOFF_FLAGS ?=
+
 signoff: final views power-sources
-	signoff run signoff/$(DESIGN).toml
-	$(MAKE) own-checks
+	@status=0; signoff run signoff/$(DESIGN).toml -j 10 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; exit $$status
+
+release: final views power-sources
+	signoff run signoff/$(DESIGN).toml --release -j 8 --out build/signoff_release
 
 # Hand-off views of the final layout, in $(HANDOFF)
 # Each corner's SPEF and Liberty model and each mode's constraints at each corner come from an
