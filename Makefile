@@ -61,10 +61,9 @@ route: global-route
 	$(call run_stage,$(BUILD)/5_route.odb,$(BUILD)/5_1_grt.odb flow/detail_route.tcl flow/fill.tcl $(CONFIG),$(OPENROAD) flow/detail_route.tcl,$(BUILD)/5_2_route.log)
 
 # ECO on the routed database, one mode to a session: the scan shift hold repair with the
-# extraction, then the antenna, slew and hold repair with its incremental global route, the
+# extraction, then the clock skew and hold repair with its incremental global route, the
 # detailed route and antenna check in sessions of their own, then the shift slack of the result.
-# It is not in the chain to final: on full-5 its detailed route ended with two to four times the
-# violations that it started from (runs/eco-3.rst).
+# It is not in the chain to final.
 ECO_SCRIPTS := flow/eco_common.tcl flow/fill.tcl $(CONFIG) $(SDC)
 
 eco: route

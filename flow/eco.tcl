@@ -24,9 +24,9 @@ slack_summary "func before"
 mark_time "reading and slack"
 
 # Repair inside an incremental global route
-# Nets that the repair adds or changes carry no parasitics until the final extraction (EST-0027),
-# so the slack printed after the repair is optimistic on them. The wire values serve the
-# resizer's buffer spacing, which stops with RSZ-0089 without them.
+# Nets that the repair adds carry no parasitics until the final extraction (EST-0027), and a net
+# that it splits keeps its old values, so the slack and slew printed after the repair are
+# approximate on them. The wire values serve the hold repair's buffer spacing.
 set_estimate_wire_rc
 remove_fillers
 foreach {layer adjustment} $layer_adjustment {
@@ -37,26 +37,23 @@ mark_time "global route start"
 
 set before [cell_states]
 
-# Antennas
-# repair_antennas judges a net by its detailed wires only while every net still has them, so it
-# runs ahead of the other repairs. It strips the wires of each net that gets a diode, and the
-# route sessions route that net again from its old guides.
-set routed_before [routed_net_count]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $eco_antenna_margin
-set routed_after [routed_net_count]
-puts "eco: $routed_after of $routed_before routed nets keep their wires after the antenna repair"
-if {$routed_after < 0.9 * $routed_before} {
-    error "eco: the antenna repair stripped the detailed wires"
-}
-mark_time "antenna repair"
+# Antennas are not repaired here. With a diode on each of full-14's 246 antenna nets (565 cells),
+# the route of the stripped nets stayed at 544 violations from the 18th to the 23rd iteration, and
+# the same repair on full-11 left 675 after 10 (runs/eco-4.rst, runs/route-13.rst). The route
+# session still counts the nets over the rules.
 
-# Slew, capacitance and hold
-# The resizer's own wire length limit left 2.8 mm nets from the DMA pass-through registers to the
-# east edge with 3.7 ns of slew at ss, so the limit is given. Setup is not repaired here: on full-3
-# it resized 6,176 cells and left 28% of the nets to route again (runs/eco-2.rst).
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin \
-    -max_wire_length $eco_max_wire_length
-mark_time "repair_design"
+# Slew is not repaired here either. The resizer's repair_design put a clkbuf_1 halfway along a net
+# whose route came out at 0.18 pF, so that a path lost 0.77 ns at ss, and the route kept 2 shorts;
+# a buffer beside the driver of each slow net left 12 shorts after 40 iterations at the a222oi_1
+# cluster (runs/eco-4.rst, the second form kept as runs/eco-4-slew.patch).
+
+# Clock skew and hold
+# Setup is not repaired here: on full-3 it resized 6,176 cells and left 28% of the nets to route
+# again (runs/eco-2.rst).
+foreach clock $eco_skew_clocks {
+    trim_early_subtrees $clock $eco_skew_target $eco_skew_margin
+}
+mark_time "clock skew"
 repair_timing -hold -hold_margin $hold_margin
 mark_time "hold repair"
 

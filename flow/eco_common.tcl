@@ -1,21 +1,20 @@
-# Slack summary, extraction, cell bookkeeping and detailed route shared by the ECO steps
+# Slack summary, extraction, clock skew repair, cell bookkeeping and detailed route shared by the
+# ECO steps
 source [file dirname [info script]]/fill.tcl
 
 # Threads
-# ECO_THREADS lowers the count for a trial beside other jobs; the flow leaves it unset.
-set eco_threads $route_threads
-if {[info exists env(ECO_THREADS)]} {
-    set eco_threads $env(ECO_THREADS)
-}
+# Pinned, since the route's result depends on the count; 4 is the count of the trial that set
+# the stage's settings (runs/eco-4.rst).
+set eco_threads 4
 
-# Repair
-# The antenna margin keeps the new wires of a repaired net clear of the limit.
-set eco_max_wire_length 1500
-set eco_slew_margin 5
-set eco_antenna_margin 20
+# Clock skew: the target of every domain, and the margin that a slowed subtree keeps inside it
+set eco_skew_clocks {clk_core clk_fab clk_can rx_clk0 rx_clk1}
+set eco_skew_target 0.7
+set eco_skew_margin 0.1
 
 # Detailed route
-set eco_route_iterations 10
+# The cap is the route stage's: on full-14 the last violations went only after 28 iterations.
+set eco_route_iterations 40
 set eco_route_attempts 6
 
 # Wall time of each step
@@ -87,17 +86,6 @@ proc slack_summary {label} {
         lappend lines $line
     }
     return $lines
-}
-
-# Signal nets that have detailed wires
-proc routed_net_count {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            incr count
-        }
-    }
-    return $count
 }
 
 # Master, location, orientation and signal nets of every instance, by name
@@ -219,7 +207,9 @@ proc legalize_changes {before} {
 # on reset and set pins lose their wires from the start and are routed again from their old
 # guides. Any other net that DRT-1231 names loses its wires as well, and the route starts again
 # in a fresh session, because a retry in the same session kept the half-routed state of the
-# stopped one and ended with 7,294 violations.
+# stopped one and ended with 7,294 violations. An attempt that ends with violations left is
+# treated the same way: the nets in its markers that still had old wires lose them, and the route
+# starts again.
 proc route_eco {database output} {
     global build_dir root eco_route_attempts
     set block [ord::get_db_block]
@@ -259,8 +249,30 @@ proc route_eco {database output} {
         }
         if {!$failed && [file exists $output]} {
             set counts [regexp -all -inline {Number of violations = (\d+)} $text]
-            puts "eco: route attempt $attempt ended with [lindex $counts end] violations"
-            return
+            set left [lindex $counts end]
+            puts "eco: route attempt $attempt ended with $left violations"
+            if {$left eq "" || $left == 0 || $attempt == $eco_route_attempts} {
+                return
+            }
+            # Violations left: the nets in the markers that still had their old wires lose them,
+            # and the route starts again, so that the router can lay them round the new ones.
+            set channel [open $build_dir/5_3_eco_drc.rpt]
+            set report [read $channel]
+            close $channel
+            set found {}
+            foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getWire] ne "NULL" && $name ni $strip && $name ni $found} {
+                    lappend found $name
+                }
+            }
+            if {[llength $found] == 0} {
+                puts "eco: no net in the markers had old wires, so the route is not started again"
+                return
+            }
+            puts "eco: after attempt $attempt, [llength $found] nets in the markers lose their wires: $found"
+            set strip [concat $strip $found]
+            continue
         }
 
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
@@ -331,4 +343,168 @@ proc route_session {database strip output} {
     check_placement -verbose
     write_db $output
     mark_time "fill"
+}
+
+# Clock skew on the routed tree
+# On the extracted parasitics one corner's skew can exceed the target where a small branch comes
+# out earlier than the rest of its domain (on full-14, the twelve registers below one clock gate
+# of a CAN queue entry, 2.722 to 2.766 ns at ss against a latest sink at 3.467 ns). A subtree whose
+# sinks all arrive earlier than the latest sink less the target is slowed by stepping its top
+# buffer down in drive strength, one size at a time, until its earliest sink lies inside the
+# target less the margin, and never past the latest sink less the margin. The arrivals are the
+# latest over the loaded corners, the slow corner's. Only buffers change size, so the tree's
+# logic is the same, and the nets on both sides of a resized buffer are routed again.
+set clock_buffer_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+
+# Clock pins of the registers and SRAMs of a clock, by name, with their arrivals
+proc clock_sink_arrivals {clock} {
+    set pins [all_registers -clock $clock -clock_pins]
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_sram_*"] \
+            -filter "name =~ clk*"] {
+        if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] >= 0} {
+            lappend pins $pin
+        }
+    }
+    set arrivals [dict create]
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && [string is double $arrival]} {
+            dict set arrivals [get_full_name $pin] $arrival
+        }
+    }
+    return $arrivals
+}
+
+proc iterm_name {iterm} {
+    return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# Sink pins below an instance of the tree, through buffers and clock gates
+proc subtree_sinks {inst arrivals} {
+    set found {}
+    set queue [list $inst]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        foreach output [$current getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set name [iterm_name $iterm]
+                if {[dict exists $arrivals $name]} {
+                    lappend found $name
+                } elseif {![dict exists $seen [[$iterm getInst] getName]]} {
+                    dict set seen [[$iterm getInst] getName] 1
+                    lappend queue [$iterm getInst]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            return [$candidate getInst]
+        }
+    }
+    return NULL
+}
+
+proc arrival_range {names} {
+    set low 1e9
+    set high -1e9
+    foreach name $names {
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    return [list $low $high]
+}
+
+proc trim_early_subtrees {clock target margin} {
+    global clock_buffer_sizes
+    set block [ord::get_db_block]
+    set arrivals [clock_sink_arrivals $clock]
+    if {[dict size $arrivals] == 0} {
+        error "eco: no timed sinks on $clock"
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set early [dict create]
+    dict for {name arrival} $arrivals {
+        if {$arrival < $latest - $target} {
+            dict set early $name $arrival
+        }
+    }
+    puts [format "eco: %s skew %.3f ns, %d sinks earlier than the latest (%.3f ns) less %.3f" $clock \
+        [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}] [dict size $early] $latest $target]
+
+    # Top of each early subtree: climb buffers while every sink below is early
+    set tops [dict create]
+    foreach name [dict keys $early] {
+        set inst [clock_driver [sta::sta_to_db_pin [get_pins $name]]]
+        set top NULL
+        while {$inst ne "NULL" && [[$inst getMaster] getName] in $clock_buffer_sizes} {
+            set below [subtree_sinks $inst $arrivals]
+            set all_early 1
+            foreach sink $below {
+                if {![dict exists $early $sink]} {
+                    set all_early 0
+                    break
+                }
+            }
+            if {!$all_early} {
+                break
+            }
+            set top $inst
+            set inst [clock_driver [$inst findITerm A]]
+        }
+        if {$top eq "NULL"} {
+            puts "eco: $clock sink $name has no buffer whose subtree is early alone"
+            continue
+        }
+        dict set tops [$top getName] 1
+    }
+
+    set trimmed 0
+    foreach top_name [dict keys $tops] {
+        set top [$block findInst $top_name]
+        set below [subtree_sinks $top $arrivals]
+        set original [[$top getMaster] getName]
+        set size [lsearch -exact $clock_buffer_sizes $original]
+        lassign [arrival_range $below] low high
+        set line [format "eco: %s subtree of %s (%s, %d sinks) %.3f to %.3f" $clock $top_name $original \
+            [llength $below] $low $high]
+        while {$low < $latest - $target + $margin && $size < [llength $clock_buffer_sizes] - 1} {
+            incr size
+            replace_cell [get_cells [$top getName]] [lindex $clock_buffer_sizes $size]
+            lassign [arrival_range $below] low high
+            append line [format ", %s %.3f to %.3f" [lindex $clock_buffer_sizes $size] $low $high]
+            if {$high > $latest - $margin} {
+                incr size -1
+                replace_cell [get_cells [$top getName]] [lindex $clock_buffer_sizes $size]
+                lassign [arrival_range $below] low high
+                append line ", back one size"
+                break
+            }
+        }
+        puts $line
+        if {[[$top getMaster] getName] ne $original} {
+            incr trimmed
+        }
+    }
+    set arrivals [clock_sink_arrivals $clock]
+    puts [format "eco: %s skew after %.3f ns, %d buffers resized" $clock \
+        [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}] $trimmed]
+    return $trimmed
 }
