@@ -63,7 +63,8 @@ route: global-route
 # ECO on the routed database, one mode to a session: the scan shift hold repair with the
 # extraction, then the clock skew and hold repair with its incremental global route, the
 # detailed route and antenna check in sessions of their own, then the shift slack of the result.
-# It is not in the chain to final.
+# Its result is the final database's source: on full-14's route it took clk_core's skew at ss
+# from 0.745 ns under 0.7 and routed with no violation after 20 iterations (runs/eco-4.rst).
 ECO_SCRIPTS := flow/eco_common.tcl flow/fill.tcl $(CONFIG) $(SDC)
 
 eco: route
@@ -78,8 +79,8 @@ LAYOUTS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
             $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 
-final: route
-	$(call run_stage,$(BUILD)/6_final.odb,$(BUILD)/5_route.odb flow/final.tcl $(CONFIG),$(OPENROAD) flow/final.tcl,$(BUILD)/6_final.log)
+final: eco
+	$(call run_stage,$(BUILD)/6_final.odb,$(BUILD)/5_3_eco.odb flow/final.tcl $(CONFIG),$(OPENROAD) flow/final.tcl,$(BUILD)/6_final.log)
 	$(call run_stage,$(BUILD)/6_final.gds,$(BUILD)/6_final.odb flow/def2gds.py,klayout -zz -r flow/def2gds.py -rd def_file=$(BUILD)/6_final.def -rd gds=$(BUILD)/6_final.gds -rd lefs="$(KIT_LEFS) $(abspath $(filter %.lef,$(MACRO_VIEWS)))" -rd layouts="$(LAYOUTS)" -rd layer_map=$(LAYER_MAP),$(BUILD)/6_final_gds.log)
 
 views: views-layout views-timing views-sdc views-check

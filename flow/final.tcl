@@ -1,9 +1,9 @@
-# Final database, DEF and netlist from the routed design
+# Final database, DEF and netlist from the routed design after its ECO
 source [file dirname [info script]]/config.tcl
 set_thread_count $threads
 
 read_views
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
