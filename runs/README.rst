@@ -594,6 +594,48 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - not run
      - not read
      - not read
+   * - ``eco-4`` (*A*)
+     - e7f1efc with the ECO route capped at 40, in a scratch clone
+     - ECO on ``full-14``'s route: antennas (diodes), ``repair_design``, hold (stopped after 24
+       route iterations, not adopted)
+     - -1.940 extracted before the repair
+     - -510
+     - shift +0.056 at ff after its hold repair
+     - not read
+     - 541 router violations after 24 iterations (0 before)
+     - 565 added, 6 resized
+     - not read
+   * - ``eco-4`` (*B*)
+     - e7f1efc with the skew step added and the antenna repair skipped, in a scratch clone
+     - ECO on ``full-14``'s route: ``repair_design``, clock skew, hold (not adopted)
+     - -2.712 after route and extraction
+     - -511
+     - +0.056 at ff on the ECO's timing
+     - not read
+     - 2 router violations after 40 iterations
+     - 3 buffers added, 7 resized
+     - not read
+   * - ``eco-4`` (*C*)
+     - ``runs/eco-4-slew.patch`` on b706763, in a scratch clone
+     - ECO on ``full-14``'s route: a buffer beside each slow net's driver, clock skew, hold
+       (second route attempt stopped, not adopted)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 12 router violations after 40 iterations; 13 after 13 in the second attempt
+     - 13 buffers added, 1 resized
+     - not read
+   * - ``eco-4`` (*D*)
+     - b706763's scripts, in a scratch clone
+     - ECO on ``full-14``'s route: clock skew and hold (adopted; own clock tree check passes)
+     - -1.942 after route and extraction
+     - -510
+     - +0.056 at ff on the ECO's timing
+     - not read
+     - 0 router violations after 20 iterations
+     - 1 resized
+     - not read
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -705,6 +747,10 @@ Records
 - ``slew-1.rst``: where the next pass's 130 slew misses at global route come from (nets laid
   again round the full tiles beside row A), a second repair on the routes as laid, and setup by
   path class
+- ``eco-4.rst``: the ECO stage on ``full-14``'s clean route: antenna diodes and two forms of slew
+  repair leave the route with violations (541, 2 and 12), and a skew step that steps one clock
+  gate's buffer down takes clk_core's skew at ss from 0.745 to 0.667 ns and routes clean
+  (adopted; the slew form is kept as ``eco-4-slew.patch``)
 - ``eco-1.rst``: the ECO stage on a routed database, why its route rerouted everything, and
   ``DRT-1231``
 - ``bench-1.rst``: the decision rate of the workload run
