@@ -51,6 +51,9 @@ module gfw_eth_rx (
   logic       beat_last;
   logic       beat_error;
   logic       boundary;
+  logic       boundary_next;
+
+  assign boundary_next = restart ? 1'b1 : (beat_valid ? beat_last : boundary);
 
   always_ff @(posedge rx_clk or negedge rx_line_rst_n) begin
     if (!rx_line_rst_n) begin
@@ -68,11 +71,7 @@ module gfw_eth_rx (
       beat_error <= rx_tuser;
       rx_toggle <= !rx_toggle;
       stop_seen <= stop_rx;
-      if (restart) begin
-        boundary <= 1'b1;
-      end else if (beat_valid) begin
-        boundary <= beat_last;
-      end
+      boundary <= boundary_next;
     end
   end
 
@@ -95,6 +94,7 @@ module gfw_eth_rx (
   logic [35:0] fifo_word;
   logic        frame_active_next;
   logic [1:0]  overrun_pending_next;
+  logic        beat_waits_next;
 
   assign accept = beat_valid && (frame_active || boundary);
   assign beat_lane = frame_active ? lane : 2'd2;
@@ -147,6 +147,12 @@ module gfw_eth_rx (
     end
   end
 
+  // Busy marks a frame in progress from the edge that registers its first beat to the edge
+  // that writes its last word or error word, so a stopped clock never leaves it stale: a beat
+  // that waits in the input register for the packer opens the frame, and the last write closes
+  // it in the same edge that moves the write pointer.
+  assign beat_waits_next = rx_tvalid && (frame_active_next || boundary_next);
+
   always_ff @(posedge rx_clk or negedge rx_port_rst_n) begin
     if (!rx_port_rst_n) begin
       frame_active <= 1'b0;
@@ -157,7 +163,7 @@ module gfw_eth_rx (
     end else begin
       frame_active <= frame_active_next;
       overrun_pending <= overrun_pending_next;
-      busy <= frame_active_next || (overrun_pending_next != 2'd0) || fifo_write;
+      busy <= frame_active_next || (overrun_pending_next != 2'd0) || beat_waits_next;
       if (accept) begin
         lane <= beat_lane + 2'd1;
       end
@@ -194,8 +200,12 @@ module gfw_eth_rx (
     .rd_empty(fifo_empty)
   );
 
-  // Busy stays up one rx cycle after the last write, so the core never sees it fall before
-  // the FIFO pointer that carries the same word.
+  // Busy falls in the edge that moves the write pointer for the frame's last word, and the two
+  // synchronizers can resolve that edge one core cycle apart. The core therefore holds busy one
+  // cycle past its synchronized fall, so it never sees the frame closed before the pointer that
+  // carries its last word.
+  logic busy_core_tail;
+
   gfw_sync #(
     .WIDTH(1),
     .RESET_VALUE(1'b0)
@@ -206,6 +216,14 @@ module gfw_eth_rx (
     .q(busy_core)
   );
 
-  assign word_pending = busy_core || !fifo_empty;
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      busy_core_tail <= 1'b0;
+    end else begin
+      busy_core_tail <= busy_core;
+    end
+  end
+
+  assign word_pending = busy_core || busy_core_tail || !fifo_empty;
 
 endmodule
