@@ -14,71 +14,154 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Macro rows, bottom up, each a list of macro boxes sorted by x
+set rows {}
+foreach box [lsort -real -index 1 $macro_boxes] {
+    if {[llength $rows] > 0 && abs([lindex [lindex [lindex $rows end] 0] 1] - [lindex $box 1]) < 1.0} {
+        lset rows end [lsort -real -index 0 [concat [lindex $rows end] [list $box]]]
+    } else {
+        lappend rows [list $box]
+    }
+}
+if {[llength $rows] != 3 || [llength [lindex $rows 0]] != 4 || [llength [lindex $rows 1]] != 3} {
+    error "clock tree: the trunk needs three macro rows, with 4 macros in row A and 3 in row B"
+}
+
+proc row_span {row} {
+    set y0 1e9
+    set y1 -1e9
+    set x1 -1e9
+    foreach box $row {
+        lassign $box bx0 by0 bx1 by1
+        set y0 [expr {min($y0, $by0)}]
+        set y1 [expr {max($y1, $by1)}]
+        set x1 [expr {max($x1, $bx1)}]
+    }
+    return [list $y0 $y1 $x1]
+}
+
+proc gap_middles {row} {
+    set middles {}
+    for {set i 0} {$i < [llength $row] - 1} {incr i} {
+        lappend middles [expr {round(([lindex $row $i 2] + [lindex $row [expr {$i + 1}] 0]) / 2)}]
+    }
+    return $middles
+}
+
+lassign [row_span [lindex $rows 0]] row_a_bottom row_a_top row_a_east
+lassign [row_span [lindex $rows 1]] row_b_bottom row_b_top
+lassign [gap_middles [lindex $rows 0]] gap_a1 gap_a2 gap_a3
+lassign [gap_middles [lindex $rows 1]] gap_b1 gap_b2
+
 # clk_core's pin is on the east edge in channel AB (floorplan.tcl)
 set die [$block getDieArea]
 set pin_box [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-if {$pin_x < double([$die xMax]) / $dbu - 1 || $pin_y < 760 || $pin_y > 1177} {
-    error [format "clock tree: clk_core pin at (%.1f, %.1f), not on the east edge in channel AB" $pin_x $pin_y]
+if {$pin_x < double([$die xMax]) / $dbu - 1 || $pin_y <= $row_a_top || $pin_y >= $row_b_bottom} {
+    error [format "clock tree: clk_core pin at (%.1f, %.1f), not on the east edge in channel AB (y %.1f to %.1f)" \
+        $pin_x $pin_y $row_a_top $row_b_bottom]
 }
 
 # Bands: the south band with row A's lower gaps, channel AB with the gaps' inner halves, and the north
+set south_limit [expr {int(floor(($row_a_bottom + $row_a_top) / 2))}]
+set north_limit [expr {int(floor(($row_b_bottom + $row_b_top) / 2))}]
+
 proc band {y} {
-    if {$y <= 560} {
+    global south_limit north_limit
+    if {$y <= $south_limit} {
         return S
     }
-    if {$y < 1386} {
+    if {$y < $north_limit} {
         return A
     }
     return N
 }
 
-# Hubs: name, place, and the express buffer that feeds it (P is the buffer at the pin)
-set hubs {
-    E 2780 969 P
-    ME 2000 969 XME
-    MW 1400 969 XMW
-    W1 1000 969 XW1
-    W2 500 969 XW2
-    S3 2165 360 XS3
-    S2 1407 360 XS2
-    S1 650 360 XS1
-    N2 1925 1400 XN2
-    N1 890 1400 XN1
-    GME 2100 969 XME
-    GMW 1420 850 XGMW
-    GS3 2165 480 XS3
+# Places along the trunk
+# The channel is free of macros from end to end, so its hubs and zone bounds are fractions of
+# the core's width, set where they share the channel's sinks evenly. The south and north hubs
+# stand in the middle of row A's and row B's gaps, and their zones meet half way between them.
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+proc across {fraction} {
+    global core_x0 core_x1
+    return [expr {round($core_x0 + $fraction * ($core_x1 - $core_x0))}]
 }
+
+proc between {low high fraction} {
+    return [expr {round($low + $fraction * ($high - $low))}]
+}
+
+set trunk_y [expr {round($pin_y)}]
+set east_x [expr {round($row_a_east - 6.0)}]
+set south_y [expr {round($row_a_bottom - 2.0)}]
+set north_y [between $row_b_bottom $row_b_top 0.5332]
+set gate_south_y [between $row_a_bottom $row_a_top 0.2971]
+set gate_channel_y [between $row_a_top $row_b_bottom 0.2165]
+set middle_west_x [across 0.4970]
+
+# Hubs: name, place, and the express buffer that feeds it (P is the buffer at the pin)
+set hubs [list \
+    E $east_x $trunk_y P \
+    ME [across 0.7116] $trunk_y XME \
+    MW $middle_west_x $trunk_y XMW \
+    W1 [across 0.3540] $trunk_y XW1 \
+    W2 [across 0.1752] $trunk_y XW2 \
+    S3 $gap_a3 $south_y XS3 \
+    S2 $gap_a2 $south_y XS2 \
+    S1 $gap_a1 $south_y XS1 \
+    N2 $gap_b2 $north_y XN2 \
+    N1 $gap_b1 $north_y XN1 \
+    GME [across 0.7474] $trunk_y XME \
+    GMW [across 0.5042] $gate_channel_y XGMW \
+    GS3 $gap_a3 $gate_south_y XS3]
 
 # Express buffers: name, place, and the buffer that feeds it. Each one drives a single wire, from
 # where it stands to the next buffers or to its hubs, so no stage carries another branch's wire.
-set express {
-    P 2795 969 port
-    XME 2790 969 P
-    XMW 2790 969 P
-    XGMW 2790 969 P
-    XS3 2790 969 P
-    XN2 2790 969 P
-    X1 2790 969 P
-    XW1 1400 969 X1
-    XW2 1400 969 X1
-    XS1 1400 969 X1
-    XN1 1400 969 X1
-    XS2 1400 969 X1
+set pin_buffer_x [expr {$core_x1 - 12.0}]
+set fanout_x [expr {$east_x + 10}]
+set express [list \
+    P $pin_buffer_x $trunk_y port \
+    XME $fanout_x $trunk_y P \
+    XMW $fanout_x $trunk_y P \
+    XGMW $fanout_x $trunk_y P \
+    XS3 $fanout_x $trunk_y P \
+    XN2 $fanout_x $trunk_y P \
+    X1 $fanout_x $trunk_y P \
+    XW1 $middle_west_x $trunk_y X1 \
+    XW2 $middle_west_x $trunk_y X1 \
+    XS1 $middle_west_x $trunk_y X1 \
+    XN1 $middle_west_x $trunk_y X1 \
+    XS2 $middle_west_x $trunk_y X1]
+
+# Every hub and express buffer must stand in the core and clear of the macros, since one that
+# clear_of_macros pushes aside unbalances the trunk.
+foreach {name x y input} [concat $hubs $express] {
+    set inside [expr {$x >= $core_x0 + 2.0 && $x <= $core_x1 - 12.0 && $y >= $core_y0 + 2.0 && $y <= $core_y1 - 4.0}]
+    foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 - 6.0 && $x < $bx1 + 6.0 && $y > $by0 - 6.0 && $y < $by1 + 6.0} {
+            set inside 0
+        }
+    }
+    if {!$inside} {
+        error [format "clock tree: trunk buffer %s at (%.1f, %.1f) falls outside the core or on a macro" $name $x $y]
+    }
 }
 
 # Hub of a zone by band and x: the first entry whose lower bound the zone reaches
 # Clock gates (bands GA, GS, GN) have zones of their own, so that a balancing delay ahead of a
 # zone root moves one kind of branch only.
-set hub_rule {
-    A 2300 E A 1700 ME A 1100 MW A 750 W1 A -1 W2
-    S 1800 S3 S 1030 S2 S -1 S1
-    N 1408 N2 N -1 N1
-    GA 1850 GME GA -1 GMW
-    GS 1800 GS3 GS -1 GMW
-    GN -1 N1
-}
+set south_east_bound [expr {round(($gap_a2 + $gap_a3) / 2.0)}]
+set hub_rule [list \
+    A [across 0.8189] E A [across 0.6044] ME A [across 0.3897] MW A [across 0.2646] W1 A -1 W2 \
+    S $south_east_bound S3 S [expr {round(($gap_a1 + $gap_a2) / 2.0)}] S2 S -1 S1 \
+    N [expr {round(($gap_b1 + $gap_b2) / 2.0)}] N2 N -1 N1 \
+    GA [across 0.6580] GME GA -1 GMW \
+    GS $south_east_bound GS3 GS -1 GMW \
+    GN -1 N1]
+puts "clock tree: bands cut at y $south_limit and $north_limit, trunk at y $trunk_y"
+puts "clock tree: zone bounds $hub_rule"
 
 proc hub_of {band x} {
     global hub_rule
