@@ -273,7 +273,9 @@ that same cycle are counted after it. A read never clears a counter.
      - frames ending with ``tuser`` set, or ending inside a message of their container
    * - 22, 23
      - ``ETH_MALFORMED[p]``
-     - messages dropped by the unpacker
+     - messages dropped by the unpacker, and messages that their frame ends inside. A message
+       is counted once the word that shows its fault has been read, even if the frame is then
+       cut.
    * - 24, 25
      - ``ETH_OVERRUN[p]``
      - frames cut by a full crossing FIFO or a full hold list
@@ -282,10 +284,12 @@ that same cycle are counted after it. A read never clears a counter.
      - deadline misses, counted by the sweeper or by the next header of the rule
    * - 27
      - ``SWITCH_SENT``
-     - packets sent on the switch stream
+     - packets sent on the switch stream, each counted once ``sw_tready`` has taken its last
+       word
    * - 28 to 35
      - ``CAN_TX_SENT[k]``
-     - messages sent on CAN channel ``k``
+     - messages sent on CAN channel ``k``, each counted once ``can_tx_ready`` has taken
+       its last word
    * - 36 to 43
      - ``CAN_MALFORMED[k]``
      - CAN receive messages dropped as malformed on channel ``k`` (before or after their

@@ -208,7 +208,8 @@ leaves no room under 3.5 ns for another stage on that path (*cts-3*).
 
 The hand-built tree has a ``clkbuf_16`` at the pin, on the east edge in channel AB, and express
 lines of ``clkbuf_16`` that each drive a single wire to 13 hubs. The hubs stand in channel AB, at
-row A's gap mouths and in row B's gaps, and hold 119 zone roots. Below them, recursive bisection
+row A's gap mouths and in row B's gaps, and hold 119 zone roots. The script finds their places
+from the core, the macro rows and the pin, and stops on a floorplan that it cannot serve. Below them, recursive bisection
 forms leaves of at most 16 registers within 90 um. Clock gates outside the north have zone roots
 of their own, and a gate's registers go in leaves of 12 within 100 um, in sets of four behind a
 ``clkbuf_16`` beside the gate, which gives 1,704 leaves in all. *Sennar-GFW specification*,
@@ -248,7 +249,10 @@ and clk_fab 0.619 ns (latest 3.792 ns against 4.0). *full-11* has the same tree 
 route that leaves no overflow, which lays some clock wires round the full tiles beside row A:
 clk_core's skew at ss rises to 0.740 ns (2.739 to 3.479 ns) and the check fails there, while tt,
 ff and the other clocks pass (clk_can 0.652 ns, clk_fab 0.580 ns at ss). *full-12* reads
-0.745 ns on clk_core at ss (2.722 to 3.467 ns), with the same earliest and latest sinks.
+0.745 ns on clk_core at ss (2.722 to 3.467 ns), with the same earliest and latest sinks. The ECO
+stage's skew step slows the twelve earliest, one clock gate's registers, by stepping the
+buffer below the gate down to ``clkbuf_4``, and the check then passes at every corner and mode
+(0.667 ns on clk_core at ss, *eco-4*).
 The layout of *full-5* (commit bba4bd4) had the previous planned trunk with nine register taps
 and the tree builder below them, and clk_core arrived there at up to 5.21 ns.
 
@@ -294,13 +298,22 @@ sign-off's routing, DRC and LVS checks pass on that layout.
 
 The ECO stage (``make eco``) works on the routed layout with extracted parasitics, in three
 sessions of one mode each, because the resizer saw only one mode's violations with both loaded. The
-first repairs hold in shift, the second repairs the functional mode and routes the changes with
-incremental global and detailed routing and the antenna rounds, and the third reports the shift
-slack of the result. It is not in the chain to the final database: on *full-5* its route
-doubled the violations beside the overflowed tiles, and on *full-11*, whose global route had no
-overflow, it took the antenna nets from 243 to 7 but left 675 router violations against 112
-(*route-13*). Its route has to strip reset nets because the router stops with ``DRT-1231`` on
-``RESET_B`` pins in any session on a routed layout, even with nothing changed (*full-14*).
+first repairs hold in shift, the second trims clock skew and repairs hold in the functional mode
+and routes the changes with incremental global and detailed routing, and the third reports the
+shift slack of the result. Its database is the final stage's source. The skew
+step reads every domain's sinks at the slow corner; where some arrive earlier than the latest
+less 0.7 ns, it finds the highest buffer whose sinks are all that early and steps it down one
+size at a time until they lie 0.1 ns inside the limit. On *full-14*'s route that is one
+``clkbuf_16`` below a CAN queue entry's clock gate, stepped to ``clkbuf_4``: its twelve registers
+move from 2.722 to 2.766 ns to 2.800 ns and later at ss, and clk_core's skew from 0.745 to
+0.667 ns (*eco-4*). The route session strips the nets on reset and set pins from the start,
+because the router stops with ``DRT-1231`` on ``RESET_B`` pins in any session on a routed
+layout, even with nothing changed (*full-14*), and routes up to 40 iterations; if violations are
+left, the nets in their markers that still had old wires lose them and the route starts again.
+Antenna and slew repair are not in the stage: with a diode on each antenna net the route stayed
+at about 545 violations (675 on *full-11*, *route-13*), ``repair_design`` put a ``clkbuf_1`` on a
+net that routed at 0.18 pF and cost a path 0.77 ns, and buffers beside the slow nets' drivers left
+12 shorts at the ``a222oi_1`` cluster (*eco-4*).
 
 Scan
 ----

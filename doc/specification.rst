@@ -103,10 +103,11 @@ and zero above. The payload words follow, and ``last`` is set on the final word 
 which is word 1 when the length is 0. The controller chooses the DLC on the bus from the length,
 padding as ISO 11898-1 requires. Remote frames are not carried. A receive message whose word 1
 has a length above 64 or nonzero bits 31:7, whose standard identifier has a bit above bit 10
-set, or whose ``last`` comes on word 0 or is missing on word 1 of a zero-length message, is
-dropped and counted as malformed on that channel, and the stream is resynchronized at the next
-word after ``last``. A ``last`` that comes early or late inside the payload is found only after
-the header has been decided. The message is then dropped at the release stage (its slot freed,
+set, or whose ``last`` comes on word 0, is missing on word 1 of a zero-length message or comes
+on word 1 of a message with a nonzero length, is dropped and counted as malformed on that
+channel, and the stream is resynchronized at the next word after ``last``. A ``last`` that comes
+on a payload word before the final one, or is missing on the final one, is found only after the
+header has been decided. The message is then dropped at the release stage (its slot freed,
 no copy made) and counted as malformed, and the stream is resynchronized after ``last``. Such a
 message still counts as decided and updates its rule's state like any other.
 
@@ -166,11 +167,23 @@ Unpacking
 An ACF message of type 0x01 (ACF CAN) has a 16-byte header, type 0x02 (ACF CAN Brief) an 8-byte
 header. The identifier is ``can_identifier``, ``ide`` is the ``eff`` flag, ``fdf`` and ``brs``
 the flags of those names, and the length is ``4 * acf_msg_length`` less the header and the
-``pad`` field. Other ACF types are skipped by their length. A PDU gives ``ide = 1``, ``fdf = 1``,
-``brs = 0``, the header identifier as ``id`` and its length as ``length``; PDUs are packed with
-no padding, so the unpacker realigns bytes. A message longer than 64 bytes, a PDU identifier
-above ``2^29 - 1``, an ACF CAN message with ``rtr`` set, or a message that runs past its
-container is dropped and counted as malformed. Any other frame is skipped whole and not counted.
+``pad`` field. Other ACF types are skipped by their length, and one that runs past its container
+ends the container and is not counted. A PDU gives ``ide = 1``, ``fdf = 1``, ``brs = 0``, the
+header identifier as ``id`` and its length as ``length``. PDUs are packed with no padding, so the
+unpacker realigns bytes. Fewer than 2 bytes left in an ACF container, or fewer than 8 in a PDU
+container, are ignored and not counted. Any other frame is skipped whole and not counted.
+
+A message longer than 64 bytes, a PDU identifier above ``2^29 - 1`` or an ACF CAN message with
+``rtr`` set is dropped and counted as malformed. So is a message that runs past its container,
+and its frame keeps its own outcome, also when the message would run past the end of the frame.
+An ACF message with ``acf_msg_length`` 0 is malformed whatever its type. It ends its container,
+and its frame keeps its own outcome as well.
+
+A frame that ends with ``tuser`` clear but inside a message is counted as a bad frame, and the
+message is counted as malformed as well, unless it has been counted already or is of another ACF
+type. If the header of such a message was good, the message is decided at that header, unless
+the header has a nonzero length and ends on the frame's last byte. In a frame that ends with
+``tuser`` set, a header that ends in the frame's last word is not decided.
 
 Frame hold
 ~~~~~~~~~~
@@ -182,9 +195,9 @@ cycles that no decision uses, and at least one every 32 cycles (a port whose hol
 goes first);
 when it ends in error, by overrun, or is cut by a stopped clock or a port disable, the held
 descriptors are discarded, their slots freed, and the frame is counted once (bad frame,
-overrun or truncated). A frame that has more than 8 forwarded messages overruns its hold list:
-the whole frame is then discarded and counted as overrun. Decisions, counters of decisions and
-supervision state are not undone by a discarded frame.
+overrun or truncated). A frame that has more than 8 forwarded messages overruns its hold list.
+Its later messages are still decided, but the whole frame is discarded and counted as overrun.
+Decisions, counters of decisions and supervision state are not undone by a discarded frame.
 
 Decision pipeline
 -----------------
@@ -276,7 +289,7 @@ over two 512x32 macros: bank ``r[9]``, address ``r[8:0]``.
      - deadline misses, saturating at 31
    * - 31
      - ``armed``
-     - set on a forwarded arrival; the cycle check applies only while it is set
+     - the cycle check applies only while it is set
 
 The time base ``now`` is a 13-bit tick counter, advanced once every ``TICK_DIVIDER + 1`` core
 cycles. Time differences are taken modulo 8192 and read as ``d(a, b) = (a - b) mod 8192``.
@@ -294,9 +307,9 @@ Steps 1 to 5 then run on the updated state:
    State otherwise unchanged.
 4. If ``interval != 0`` and ``d(tat, now) < 4096`` and ``d(tat, now) > burst * interval``: drop,
    ``DROP_RATE``. State otherwise unchanged.
-5. Otherwise forward to ``dest``. ``last = now``, ``armed = 1`` when ``min_cycle != 0``,
-   ``tat = max(tat, now) + interval`` when ``interval != 0`` (``max`` taken as ``tat`` when
-   ``d(tat, now) < 4096``, else ``now``).
+5. Otherwise forward to ``dest``. ``last = now``, ``armed = 1`` when ``min_cycle != 0`` (left
+   unchanged otherwise), ``tat = max(tat, now) + interval`` when ``interval != 0`` (``max``
+   taken as ``tat`` when ``d(tat, now) < 4096``, else ``now``).
 
 A header that finds a miss can therefore not be dropped as early, since the miss has cleared
 ``armed``, and when it is dropped in step 2 or 4 the counted miss is still written back. For
@@ -370,7 +383,9 @@ Descriptors in the CAN queues hold at most 40 slots together: each queue may alw
 and a copy beyond its own 3 takes one of 16 shared places. The switch FIFO holds at most 16
 descriptors. At least 8 slots are therefore always free for reception. A copy that finds no
 place is dropped and counted as ``DROP_CAP``. A zero-length message holds no slot but counts
-against the caps like any other copy.
+against the caps like any other copy. A CAN copy counts against its queue's places until its
+transmitter has written its last word into the crossing FIFO, and a switch packet counts against
+the switch FIFO until it has been sent.
 
 CAN transmit queues
 ~~~~~~~~~~~~~~~~~~~
@@ -419,8 +434,9 @@ Resets
        the rx synchronizer
 
 The CAN domain has no reset of its own, because the CAN controllers share the gateway reset and
-a reset in mid-message would cut a frame on the bus. A domain held in reset accepts no transfer:
-``can_rx_ready`` stays low, and Ethernet beats are lost and the frame counted as truncated.
+a reset in mid-message would cut a frame on the bus. A domain held in reset accepts no transfer.
+The CAN side keeps ``can_rx_ready`` low, and an Ethernet port loses its beats. Only the frame in
+progress when the hold begins is counted, as truncated.
 
 Stopped receive clocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -448,8 +464,10 @@ A frame that starts after the release is therefore received whole when the MAC s
 between the restart and the release. The tail of a cut frame that arrives after the restart
 clears the flag again. If its ``tlast`` falls inside the hold, nothing of the tail is taken and
 the next frame is whole. If its ``tlast`` comes after the release, the beats up to and including
-it are discarded. A port disable does not touch the flag, because the MAC keeps sending and the
-rest of a frame in progress must still be discarded after the release.
+it are discarded. A frame that begins while the port is held is not counted, not even by a
+later stop that comes while its rest is being discarded. A port disable does not touch the flag,
+because the MAC keeps sending and the rest of a frame in progress must still be discarded after
+the release.
 
 CAN clock Q-channel
 ~~~~~~~~~~~~~~~~~~~
@@ -640,9 +658,17 @@ row A's gaps and in row B's gaps. A hub is a place rather than a cell. The zone 
 stand there side by side, and each drives 6 to 12 leaves or clock gates, fewer far from the pin so
 that the far roots are fast.
 
+The stage finds every place from the core, the macro rows and the ``clk_core`` pin. The trunk runs
+at the pin's height. Hub E stands 6 um west of row A's east end, and the express buffers that
+start there 10 um east of it. The other hubs in the channel, and the x bounds between their zones,
+are fixed fractions of the core's width, since the channel is free of macros from end to end. The
+south hubs stand in the middle of row A's gaps 2 um below the row, the north hubs in the middle of
+row B's gaps, and the zones of two neighbouring gap hubs meet half way between them. The table
+gives the places on the present floorplan.
+
 The sinks are sorted into three bands by height. The south band takes the lower halves of row A's
-gaps (up to y 560 um), channel AB takes the inner halves of the gaps of rows A and B (up to
-y 1,386 um), and the north takes the rest. Within a band the registers are split by recursive
+gaps (up to row A's mid-height, y 560 um), channel AB takes the inner halves of the gaps of rows A
+and B (up to row B's mid-height, y 1,386 um), and the north takes the rest. Within a band the registers are split by recursive
 bisection into leaves of at most 16 registers within 90 um, each driven by a ``clkbuf_16`` at its
 centre. A leaf of that size keeps its clock pins near 120 ps of slew at tt on the global route,
 under the 150 ps target. The leaves are then grouped by bisection into zones of at most 450 um
@@ -698,22 +724,22 @@ slew stays within 150 ps at tt.
      - channel AB west of x 750
      - 13
    * - S3
-     - 2,165, 360
+     - 2,167, 360
      - its own line
-     - south band east of x 1,800
+     - south band east of x 1,788
      - 9
    * - S2
-     - 1,407, 360
+     - 1,408, 360
      - the line from x 1,400
-     - south band, x 1,030 to 1,800
+     - south band, x 1,029 to 1,788
      - 16
    * - S1
      - 650, 360
      - the line from x 1,400
-     - south band west of x 1,030
+     - south band west of x 1,029
      - 9
    * - N2
-     - 1,925, 1,400
+     - 1,926, 1,400
      - its own line
      - north east of x 1,408
      - 8
@@ -730,12 +756,12 @@ slew stays within 150 ps at tt.
    * - GMW
      - 1,420, 850
      - its own line
-     - clock gates in channel AB west of x 1,850 and in the south band west of x 1,800
+     - clock gates in channel AB west of x 1,850 and in the south band west of x 1,788
      - 7
    * - GS3
-     - 2,165, 480
+     - 2,167, 480
      - the line of S3
-     - clock gates in the south band east of x 1,800
+     - clock gates in the south band east of x 1,788
      - 2
 
 .. list-table::
@@ -820,9 +846,14 @@ at tt, port registers at most 0.198 ns from their mean on clk_core at ss), but c
 at ss reads 0.740 ns, over the 0.7 ns limit, where some clock wires go round the full tiles
 beside row A; the latest sink comes at 3.479 ns. *full-12*, the same tree again, reads 0.745 ns
 (2.722 to 3.467 ns) with the clocks check passing (115.73 ps at tt, port registers at most
-0.178 ns from their mean on clk_core at ss), and so does *full-14*, which has the same global route. The hubs, their places and the band and x bounds are numbers for this floorplan. A sink that
-no hub takes stops the stage (``clock tree: no hub for band N``), and so does a ``clk_core`` pin
-that is not on the east edge in channel AB.
+0.178 ns from their mean on clk_core at ss), and so does *full-14*, which has the same global route. The ECO stage then steps the buffer
+below one CAN queue entry's clock gate down from ``clkbuf_16`` to ``clkbuf_4``, which moves that
+gate's twelve registers, the earliest sinks, from 2.722 to 2.766 ns to 2.881 to 2.925 ns at ss
+in a timing session before the route; on the routed and extracted result clk_core reads 2.800 to
+3.467 ns, 0.667 ns of skew, 0.033 ns inside the limit (*eco-4*). The stage stops with an error on a floorplan that the trunk cannot serve: other than three
+macro rows of 4, 3 and 3 macros, a ``clk_core`` pin that is not on the east edge in channel AB, a
+hub or express buffer that would fall outside the core or within 6 um of a macro, or a sink that
+no hub takes (``clock tree: no hub for band N``).
 
 Clock nets route on met3 and met4 with the default rule. A rule of 0.3 um width and 0.6 um spacing
 on the nets that drive tree buffers was tried in the second full pass and again on the third pass's
