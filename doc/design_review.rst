@@ -123,8 +123,8 @@ gives the failing case, its severity, the fix now in the specification, and the 
      - The state word cannot mark an old arrival, so after a counted miss or a wrap of silence a
        valid message is dropped as too early.
      - serious
-     - An ``armed`` bit, set on arrival and cleared by the sweeper once the minimum cycle time
-       has passed; the sweeper also moves expired rate times up to ``now``.
+     - An ``armed`` bit, set by a forwarded arrival of a rule with a minimum cycle time and
+       cleared by the sweeper once that time has passed; the sweeper also moves expired rate times up to ``now``.
      - ``supervision`` (the armed bit, deadline misses, and the rate time after a full wrap of
        the time base)
    * - R-4
