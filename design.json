@@ -83,7 +83,8 @@
       "+test=formats",
       "+test=filter",
       "+test=supervision",
-      "+test=queues"
+      "+test=queues",
+      "+test=stops"
     ]
   },
   "spec": "doc/specification.rst",

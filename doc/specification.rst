@@ -448,6 +448,13 @@ in progress (a finished frame waiting for release still leaves) and counts the
 frame in progress as truncated (once, at the stop, and only if a frame was in progress). It
 releases the port after 64 further toggles with no gap of 8 cycles (about 198 core cycles).
 
+A frame is in progress from the rising edge that samples its first beat. The rx domain writes a
+frame's last word, or its error word, at the first rising edge after its ``tlast`` beat, and the
+unpacker ends the frame within the 8 core cycles that follow when its output is not held up. A
+stop before that edge therefore truncates the frame, and a stop after it leaves the frame its own
+outcome. For example, a frame whose receive clock stops right after its first byte is counted
+as truncated.
+
 A frame-boundary flag in the rx domain, reset only by ``rst_n``, shows that the MAC is between
 frames. It keeps running while the port is held. A beat with ``tlast`` sets it and any other
 beat clears it. The MAC restarts at a frame boundary after a stop, so every stop that the core

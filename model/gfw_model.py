@@ -590,6 +590,37 @@ class Buffer:
         return sent
 
 
+# Receive clock stops
+
+CORE_PERIOD_NS = 13.333
+STOP_DECLARED_CYCLES = (8, 14)
+FINISH_EDGES = 1
+
+
+def eth_stop_truncates(length, sent, edges, pair_ns=0):
+    """Whether a receive clock that stops with a frame of length bytes truncates it.
+
+    The MAC has sent the first sent bytes, and the clock gives edges more rising edges after
+    the one that samples the last of them. pair_ns places one further edge that long after the
+    last one while the clock is stopped. None where the outcome is left open.
+    """
+    if sent < length:
+        return True
+
+    # The single edge counts when it comes before the stop can be declared, and not at all
+    # when it comes after. In between, it decides the outcome only for a frame that still
+    # waits for an edge.
+    if pair_ns:
+        earliest, latest = (cycles * CORE_PERIOD_NS for cycles in STOP_DECLARED_CYCLES)
+        if pair_ns < earliest:
+            edges += 1
+        elif pair_ns <= latest and edges < FINISH_EDGES:
+            return None
+
+    # The port has finished unpacking a frame once one edge has followed its tlast beat.
+    return edges < FINISH_EDGES
+
+
 # Block at message level
 
 class Gateway:

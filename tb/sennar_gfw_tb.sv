@@ -803,10 +803,23 @@ module sennar_gfw_tb;
 
   // Stops the receive clock at a random phase after the current edge, and restarts it
   // stop[21:0] ps later. A nonzero stop[31:22] gives the stopped clock one more rising edge,
-  // that many ns after its last one, which splits the stop in two.
-  task automatic eth_stop(int port, logic [31:0] stop);
+  // that many ns after its last one, which splits the stop in two. With edges at 0 or more,
+  // exactly that many rising edges follow the current one, and the clock stops low or, after
+  // at least one of them, high.
+  task automatic eth_stop(int port, logic [31:0] stop, int edges = -1);
     realtime restart_ns;
-    #(real'(random_range(0, 39000)) / 1000.0);
+    if (edges < 0) begin
+      #(real'(random_range(0, 39000)) / 1000.0);
+    end else if (edges > 0 && random_range(0, 1) == 1) begin
+      // cleared in the low half cycle, so the next rising edge is the last
+      for (int i = 1; i < edges; i++)
+        eth_edge(port);
+      #(real'(random_range(21000, 39000)) / 1000.0);
+    end else begin
+      for (int i = 0; i < edges; i++)
+        eth_edge(port);
+      #(real'(random_range(1000, 19000)) / 1000.0);
+    end
     rx_clock_on[port] = 1'b0;
     restart_ns = $realtime + real'(stop[21:0]) / 1000.0;
     if (stop[31:22] != 0) begin
@@ -826,6 +839,7 @@ module sennar_gfw_tb;
       int bytes;
       int gap;
       int stop_after;
+      int stop_edges;
       int sent;
       logic [31:0] stop_ps;
       logic user;
@@ -845,7 +859,9 @@ module sennar_gfw_tb;
           gap = int'(script[index][15:0]);
           bytes = int'(script[index + 1][15:0]);
           user = script[index + 1][16];
-          stop_after = int'(script[index + 2]);
+          // stop_after[31] asks for an exact stop, stop_after[30:24] edges after the last byte
+          stop_after = int'(script[index + 2][15:0]);
+          stop_edges = script[index + 2][31] ? int'(script[index + 2][30:24]) : -1;
           stop_ps = script[index + 3];
           for (int i = 0; i < gap; i++)
             eth_edge(p);
@@ -857,11 +873,9 @@ module sennar_gfw_tb;
             eth_beats[p] = i + 1;
           end
           eth_drive(p, 8'h00, 1'b0, 1'b0, 1'b0);
-          if (stop_after != 0) begin
-            eth_stop(p, stop_ps);
-          end else begin
-            void'(add_expectations(index + 4 + (bytes + 3) / 4));
-          end
+          if (stop_after != 0)
+            eth_stop(p, stop_ps, stop_edges);
+          void'(add_expectations(index + 4 + (bytes + 3) / 4));
         end
         eth_busy[p] = 1'b0;
       end

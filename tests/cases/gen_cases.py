@@ -123,13 +123,19 @@ class Script:
         self.command(OP_CAN_REPEAT, (channel << 16) | count, len(message_words), *message_words)
         self.expectations([])
 
-    def eth_send(self, port, frame, packets=(), tuser=False, gap=12, stop_after=0, stop_ps=0):
+    def eth_send(self, port, frame, packets=(), tuser=False, gap=12, stop_after=0, stop_ps=0,
+                 edges=None):
+        """With edges, the clock stops after exactly that many rising edges past byte
+        stop_after; without, at a random phase that may add one."""
+        stop = stop_after
+        if edges is not None:
+            stop |= (1 << 31) | (edges << 24)
         self.command(OP_ETH_SEND, (port << 16) | gap, len(frame) | (int(tuser) << 16),
-                     stop_after, stop_ps)
+                     stop, stop_ps)
         padded = frame + bytes((-len(frame)) % 4)
         self.words.extend(int.from_bytes(padded[i:i + 4], "little")
                           for i in range(0, len(padded), 4))
-        self.expectations(list(packets) if not stop_after else [])
+        self.expectations(list(packets))
 
     def eth_pause(self, port, cycles, stop_ps=0):
         self.command(OP_ETH_PAUSE, port << 16, cycles, stop_ps)
@@ -1332,8 +1338,10 @@ def case_restart():
             s.can_send(channel, gm.can_stream_words(message),
                        packets_for(message, 8 + target, (1 << 8) | (1 << target)), gap=gap)
 
-    # Ethernet: 100 stops a port, mid-frame or between frames. Every stop sets the
-    # frame-boundary flag, so the first frame that starts after the release passes whole.
+    # Ethernet: 100 stops a port, each after a frame's bytes up to one drawn over the whole
+    # frame, or 0 to 16 receive edges after its end. The model tells which of them the stop
+    # truncates. Every stop sets the frame-boundary flag, so the first frame that starts
+    # after the release passes whole.
     # After a restart the MAC either sends a short frame that ends inside the hold (lost), or
     # a tail that starts inside the hold and ends well after the release (discarded), or
     # waits 80 receive clocks, past the release.
@@ -1365,31 +1373,39 @@ def case_restart():
         # declares the first stop, so the core flips its stop toggle twice and the rx domain
         # may see neither flip. An edge 120 to 133 ns after the last one always falls in the
         # two core cycles before the flip, 100 ns comes before the core sees the stop (one
-        # stop) and 150 ns after the flip. Each pair is two of the port's 100 stops.
+        # stop) and 150 ns after the flip. Each pair is two of the port's 100 stops. The
+        # documents place the declaration only within 8 to 14 core cycles, so a phase that
+        # such an edge could decide is drawn again.
         close = [(True, 126, "idle"), (False, 126, "idle"), (True, 126, "short"),
                  (False, 126, "short"), (True, 126, "tail"), (True, 100, "idle"),
                  (True, 150, "idle"), (False, 150, "short")]
         plan = [None] * 84 + close
         rng.shuffle(plan)
+        gap = 12
         for directed in plan:
-            if rng.random() < 0.2:
-                frame, messages = frame_of(rng.randint(1, 3))
-                s.eth_send(port, frame, packets(messages), gap=12)
             stop_ps = rng.randint(250000, 500000)
+            edge_ns = 0
             if directed:
-                cut, edge_ns, after = directed
+                inside, edge_ns, after = directed
                 stop_ps = ((edge_ns << 22) | (1000 * (edge_ns + 40) + stop_ps))
                 choice = {"short": 0.0, "tail": 0.4, "idle": 1.0}[after]
             else:
-                cut = rng.random() < 0.5
+                inside = rng.random() < 0.5
                 choice = None
-            if cut:
-                frame, messages = frame_of(rng.randint(1, 3))
-                s.eth_send(port, frame, gap=12, stop_after=rng.randint(8, len(frame) - 1),
-                           stop_ps=stop_ps)
-                truncated[port] += 1
-            else:
-                s.eth_pause(port, rng.randint(10, 14), stop_ps)
+            frame, messages = frame_of(rng.randint(1, 3))
+            cut = None
+            while cut is None:
+                if inside:
+                    sent = rng.randint(1, len(frame))
+                    edges = rng.randint(0, 1) if sent < len(frame) else 0
+                else:
+                    # half of them next to the end, where the outcome changes
+                    sent = len(frame)
+                    edges = rng.randint(0, 2) if rng.random() < 0.5 else rng.randint(0, 16)
+                cut = gm.eth_stop_truncates(len(frame), sent, edges, edge_ns)
+            s.eth_send(port, frame, () if cut else packets(messages), gap=gap, stop_after=sent,
+                       stop_ps=stop_ps, edges=edges)
+            truncated[port] += cut
             if choice is None:
                 choice = rng.random()
             if choice < 0.35:
@@ -1397,16 +1413,20 @@ def case_restart():
                 assert len(frame) <= 46
                 s.eth_send(port, frame, gap=2)
                 s.eth_pause(port, 80 - 2 - len(frame))
+                gap = 2
             elif choice < 0.5:
                 # a whole frame's bytes, so that any part taken would show as packets
                 frame, messages = frame_of(4, pad=100)
                 assert len(frame) >= 100
                 s.eth_send(port, frame, gap=rng.randint(3, 8))
+                gap = 12
             else:
                 s.eth_pause(port, 80)
+                gap = 2
             if directed:
                 frame, messages = frame_of(rng.randint(1, 3))
-                s.eth_send(port, frame, packets(messages), gap=12)
+                s.eth_send(port, frame, packets(messages), gap=gap)
+                gap = 12
         for _ in range(2):
             frame, messages = frame_of(2)
             s.eth_send(port, frame, packets(messages), gap=12)
@@ -1428,6 +1448,72 @@ def case_restart():
         s.counter(index, 0)
     s.read(gm.REG_IRQ_STATUS, 6 if truncated[0] and truncated[1] else 0, 6)
     s.end(cycle_limit=50000)
+    return s
+
+
+# stops at exact phases
+
+def case_stops():
+    s = Script("stops", watchdog_us=400, seed=89)
+    rng = s.rng
+    t = gm.Tables()
+    catch_all(t, 0, (1 << 8) | (1 << 9), 3)
+    t.config[3] = gm.config_word(1 << 8)
+    start(s, t, ports=0b11)
+    s.sw_ready()
+    gw = gm.Gateway(t)
+    stop_ps = round(100 * gm.CORE_PERIOD_NS * 1000)
+    number = 0
+
+    def frame_of(port, count, length, pad):
+        nonlocal number
+        messages = []
+        for _ in range(count):
+            number += 1
+            messages.append(gm.Message(1, rng.randint(0, 1), 0, 0x30000 * (port + 1) + number,
+                                       random_payload(rng, length, 8), source=8 + port))
+        acf = b"".join(gm.acf_can(m, brief=rng.randint(0, 1) == 1) for m in messages)
+        return gm.ethernet_frame(0x22F0, gm.ntscf(acf), minimum=pad)
+
+    def frame_packets(port, frame, cut):
+        released = []
+        saved = gw.release
+        gw.release = lambda m, r, d: released.append((m, r, d))
+        gw.receive_frame(frame, port, 0, 0, cut=cut)
+        gw.release = saved
+        packets = []
+        for held in released:
+            packets += packets_for(*held)
+            gw.release(*held)
+        return packets
+
+    def send_stopped(port, frame, sent, edges):
+        cut = gm.eth_stop_truncates(len(frame), sent, edges)
+        s.eth_send(port, frame, frame_packets(port, frame, cut), gap=12, stop_after=sent,
+                   stop_ps=stop_ps, edges=edges)
+        s.eth_pause(port, 80)
+        s.wait_idle(40)
+        s.counter(gm.ETH_TRUNCATED + port, gw.counters[gm.ETH_TRUNCATED + port])
+        s.read(gm.REG_IRQ_STATUS, (2 << port) if cut else 0, 2 << port)
+        s.write(gm.REG_IRQ_STATUS, 2 << port)
+
+    # On each port: a stop right after the first byte, then stops 0, 1 and 2 edges after
+    # tlast, on a padded frame and on one whose last word carries a message payload
+    for port in (0, 1):
+        send_stopped(port, frame_of(port, 2, 0, 60), 1, 0)
+        for edges in (0, 1, 2):
+            for count, length, pad in ((rng.randint(1, 2), 0, 60), (3, 8, 0)):
+                frame = frame_of(port, count, length, pad)
+                send_stopped(port, frame, len(frame), edges)
+        frame = frame_of(port, 3, 0, 60)
+        s.eth_send(port, frame, frame_packets(port, frame, False), gap=12)
+        s.wait_idle(40)
+        s.check()
+
+    s.counters(gw.counters, (gm.ETH_TRUNCATED, gm.ETH_TRUNCATED + 1, gm.ETH_BAD_FRAME,
+                             gm.ETH_BAD_FRAME + 1, gm.ETH_OVERRUN, gm.ETH_OVERRUN + 1,
+                             gm.SWITCH_SENT))
+    s.end()
     return s
 
 
@@ -1721,7 +1807,7 @@ def case_resets():
 
 
 CASES = [case_filter, case_formats, case_supervision, case_queues, case_workload,
-         case_restart, case_resets]
+         case_restart, case_resets, case_stops]
 
 
 def main():
