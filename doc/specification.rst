@@ -714,12 +714,12 @@ slew stays within 150 ps at tt.
      - 2,000, 969
      - its own line
      - channel AB, x 1,700 to 2,300
-     - 11
+     - 9
    * - MW
      - 1,400, 969
      - its own line
      - channel AB, x 1,100 to 1,700
-     - 10
+     - 11
    * - W1
      - 1,000, 969
      - the line from x 1,400
@@ -739,12 +739,12 @@ slew stays within 150 ps at tt.
      - 1,408, 360
      - the line from x 1,400
      - south band, x 1,029 to 1,788
-     - 16
+     - 14
    * - S1
      - 650, 360
      - the line from x 1,400
      - south band west of x 1,029
-     - 9
+     - 11
    * - N2
      - 1,926, 1,400
      - its own line
@@ -754,7 +754,7 @@ slew stays within 150 ps at tt.
      - 890, 1,400
      - the line from x 1,400
      - north west of x 1,408, and the clock gates in the north
-     - 12
+     - 11
    * - GME
      - 2,100, 969
      - the line of ME
@@ -764,7 +764,7 @@ slew stays within 150 ps at tt.
      - 1,420, 850
      - its own line
      - clock gates in channel AB west of x 1,850 and in the south band west of x 1,788
-     - 7
+     - 6
    * - GS3
      - 2,167, 480
      - the line of S3

@@ -754,4 +754,6 @@ Records
 - ``eco-1.rst``: the ECO stage on a routed database, why its route rerouted everything, and
   ``DRT-1231``
 - ``bench-1.rst``: the decision rate of the workload run
+- ``bench-2.rst``: receive-clock stops at a frame's first byte and just after its end, and the
+  packer's busy flag
 - ``mutants-1.rst``: the mutant check on the RTL as Yosys reads it
