@@ -208,11 +208,11 @@ leaves no room under 3.5 ns for another stage on that path (*cts-3*).
 
 The hand-built tree has a ``clkbuf_16`` at the pin, on the east edge in channel AB, and express
 lines of ``clkbuf_16`` that each drive a single wire to 13 hubs. The hubs stand in channel AB, at
-row A's gap mouths and in row B's gaps, and hold 119 zone roots. The script finds their places
+row A's gap mouths and in row B's gaps, and hold 116 zone roots. The script finds their places
 from the core, the macro rows and the pin, and stops on a floorplan that it cannot serve. Below them, recursive bisection
 forms leaves of at most 16 registers within 90 um. Clock gates outside the north have zone roots
 of their own, and a gate's registers go in leaves of 12 within 100 um, in sets of four behind a
-``clkbuf_16`` beside the gate, which gives 1,704 leaves in all. *Sennar-GFW specification*,
+``clkbuf_16`` beside the gate, which gives 1,780 leaves in all. *Sennar-GFW specification*,
 section Clock trees, gives the hubs and the sizes.
 
 ``clk_core``'s SRAM clock pins are taken off their net before the trees are built and become leaf

@@ -781,19 +781,19 @@ slew stays within 150 ps at tt.
      - 12
      - one wire each
    * - zone roots, ``clkbuf_16``
-     - 119
+     - 116
      - 6 to 12 leaves or clock gates
    * - gate buffers, ``clkbuf_16``
-     - 292
+     - 309
      - up to four leaves of a clock gate
    * - leaves, ``clkbuf_16``
-     - 1,704
+     - 1,780
      - up to 16 registers within 90 um, or 12 within 100 um behind a gate
    * - balance buffers, ``clkbuf_2``
-     - 419
+     - 490
      - one branch
    * - total
-     - 2,546 (55,300 um2)
+     - 2,707 (57,900 um2)
      -
 
 The branches are balanced on the global route's estimates, since placement's miss the detours
