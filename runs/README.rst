@@ -636,6 +636,29 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 0 router violations after 20 iterations
      - 1 resized
      - not read
+   * - ``full-15``
+     - 01fba85, moved to c014d3b during the route
+     - release candidate with the ECO in the chain; route and ECO repeated ``full-14`` and
+       ``eco-4`` *D* file for file, and the sign-off, release and own-check results were lost with
+       the machine
+     - -1.942 after the ECO's route and extraction
+     - -510
+     - +0.056 at ff on the ECO's timing
+     - 0 after every route of the stage
+     - 0 router violations after 28 iterations, and after 20 in the ECO
+     - 70,760 after global route
+     - 30.7% after global route
+   * - ``full-16``
+     - 05021ac, moved to 2b8b36d during the tree stage
+     - the receive packer change and the derived clock trunk, from synthesis; detailed route in
+       its 11th iteration at landing
+     - -2.477 at global route
+     - -254
+     - met, +0.054 at ff at global route
+     - 0 after every route of the stage
+     - 1,238 router violations after 10 iterations (not finished)
+     - 70,900 after global route
+     - 30.6% after global route
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -754,6 +777,9 @@ Records
 - ``eco-1.rst``: the ECO stage on a routed database, why its route rerouted everything, and
   ``DRT-1231``
 - ``bench-1.rst``: the decision rate of the workload run
+- ``full-15.rst``: the release candidate with the ECO in the chain, and its lost results
+- ``full-16.rst``: the packer change and the derived trunk from synthesis, stopped in detailed
+  route at landing
 - ``bench-2.rst``: receive-clock stops at a frame's first byte and just after its end, and the
   packer's busy flag
 - ``mutants-1.rst``: the mutant check on the RTL as Yosys reads it
