@@ -1,5 +1,5 @@
 full-15: the release candidate with the ECO in the chain, results lost
-=====================================================================
+======================================================================
 
 ``full-15`` rebuilt the design from a fresh clone at 01fba85 to check that the ECO stage, once in
 the chain to the final database (c014d3b), repeats ``eco-4``'s trial *D* from a clean checkout

@@ -1,5 +1,5 @@
 full-16: the receive packer change and the derived clock trunk, in detailed route at landing
-===========================================================================================
+============================================================================================
 
 ``full-16`` builds the design from a clean checkout after two changes: the receive packer's busy
 flag (commit 3d3a583, run record *bench-2*) and the clock trunk's places found from the core, the
