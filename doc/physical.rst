@@ -228,33 +228,24 @@ a net unbuffered, as it left ``clk_core``'s at 0.37 pF and 1.3 ns at ss under th
 ``clk_core``'s branches, each a zone root's registers or a clock gate's, are balanced on the global
 route's estimates, because placement's miss the detours round the rows. ``flow/clock_balance.tcl``
 puts ``clkbuf_2`` buffers (about 0.22 ns each at ss) ahead of every branch whose median arrival is
-0.15 ns or more before the latest, as many as fit and rounded down, in two rounds. On the global
-route of *b4*'s placement the registers then arrive at 2.77 to 3.31 ns at ss with 0.54 ns of skew,
-and at 2.84 to 3.35 ns after the global route stage, 0.15 to 0.19 ns inside 3.5 ns (*cts-3*).
+0.15 ns or more before the latest, as many as fit and rounded down, in two rounds. On the present
+design the registers then arrive at 2.832 to 3.546 ns at ss on the global route's estimates, the
+latest branch (``clkzone_S1_8_net``, below hub S1) 0.046 ns over 3.5 ns; hub S1's branches arrive
+later after each round though none of them is delayed, a cause not yet traced (*full-16*).
 
 Insertion delay must stay within 3.5 ns on ``clk_core`` and 4.0 ns on the other clocks, and skew
 within 0.7 ns in every domain. ``scripts/clock_tree_check.tcl`` measures both over every sink,
 macro clock pins included, at each corner and mode, on the extracted parasitics of the final
 layout.
 
-On the routed and extracted layout of *full-8* the check reads clk_core at 2.724 to 3.369 ns
-with 0.645 ns of skew at ss, and every other clock within its limits, at each corner and mode.
-On *full-9* it fails at ss: clk_core reads 2.700 to 3.409 ns with 0.708 ns of skew, because one
-gated branch's routed net grew by 135 fF, and clk_can reads 0.744 ns of skew, because the leaf
-clones that the tree stage made for slow sinks hang on a branch net whose other leaves then came
-0.2 ns later. The tree stage now splits each branch that feeds a clone, so that a second driver
-takes its far half (*cts-5*). On *full-10*, built with that stage, the check passes at every
-corner and mode: at ss clk_core reads 2.683 to 3.306 ns with 0.623 ns of skew, clk_can 0.550 ns
-and clk_fab 0.619 ns (latest 3.792 ns against 4.0). *full-11* has the same tree and a global
-route that leaves no overflow, which lays some clock wires round the full tiles beside row A:
-clk_core's skew at ss rises to 0.740 ns (2.739 to 3.479 ns) and the check fails there, while tt,
-ff and the other clocks pass (clk_can 0.652 ns, clk_fab 0.580 ns at ss). *full-12* reads
-0.745 ns on clk_core at ss (2.722 to 3.467 ns), with the same earliest and latest sinks. The ECO
-stage's skew step slows the twelve earliest, one clock gate's registers, by stepping the
-buffer below the gate down to ``clkbuf_4``, and the check then passes at every corner and mode
-(0.667 ns on clk_core at ss, *eco-4*).
-The layout of *full-5* (commit bba4bd4) had the previous planned trunk with nine register taps
-and the tree builder below them, and clk_core arrived there at up to 5.21 ns.
+The tree stage splits each branch that feeds a leaf clone, so that a second driver takes its far
+half; with clones on one branch net its other leaves came 0.2 ns later (*cts-5*). The routed and
+extracted figures come from the layout of *full-14* (the RTL before the receive packer change,
+the hubs within 2 um of the places derived now). There the check reads clk_core at 2.722 to
+3.467 ns at ss, 0.745 ns of skew, where some clock wires go round the full tiles beside row A;
+the ECO stage's skew step (below) takes it to 2.800 to 3.467 ns, 0.667 ns, and the check then
+passes at every corner and mode (*eco-4*). The other clocks pass at ss: clk_can with 0.647 ns of
+skew and clk_fab with 0.592 ns, latest 3.856 ns against 4.0 (*full-14*).
 
 Timing repair and routing
 -------------------------
@@ -272,29 +263,22 @@ routes the changed nets in one incremental route. That route must be allowed to 
 overflow left by the first, or it stops with ``GRT-0232``. Antennas are then repaired on the
 global route with diodes and jumpers (``repair_antennas -ratio_margin 30 -allow_congestion``),
 before the detailed route: a repair after it costs a second detailed route of the whole design.
-Every global route of the stage runs up to 100 rip-up rounds and stops when no overflow is left.
-Capped at 10 rounds, as up to *full-10*, the first route ended with 283 units on tiles over
-filter banks 1 and 2, where no layer has a track, and the detailed route piled 390 of its 435
-violations at those banks' corners; without the cap the first route is clean after 31 rounds,
-for 1% more wire (run record *route-13*). Without overflow the router lays a few nets that cross
-row A round it, and on *full-11* those nets left slew and setup misses (-3.458 ns at ss at the
-end of the stage), because the stage's only setup repair came before the route that laid them.
-Since *timing-4* the stage repairs setup a second time on the routes as laid, ahead of the
-incremental route in which slew and hold are repaired again: the stage then ends at -2.129 ns
-at ss (1,043 endpoints) with no overflow and no pin over its slew limit. The setup repair cannot
-run inside that incremental route: there it stopped the stage with ``GRT-0228``.
+Every global route of the stage runs up to 100 rip-up rounds and stops when no overflow is left:
+at 10 rounds the first route left 283 units on tiles over filter banks 1 and 2, where no layer
+has a track, and the detailed route piled 390 of its 435 violations at those banks' corners
+(run record *route-13*). Without overflow the router lays a few nets that cross row A round it,
+so the stage repairs setup a second time on the routes as laid, ahead of the incremental route
+in which slew and hold are repaired again (*timing-4*). The setup repair cannot run inside that
+incremental route: there it stops the stage with ``GRT-0228``. On the present design the stage
+ends with no overflow and setup at -2.477 ns at ss on 548 endpoints (*full-16*).
 
-Detailed routing was capped at 15 iterations up to *full-10*, at 20 up to *full-13* and at 40
-since, so that a route that does not converge still ends with a database and its report; the
-router stops by itself when no violation is left. On the fourth pass that was
-not enough: the violations fell to 961 after 16 iterations, but the late iterations spent up to
-51 minutes on one worker, and the run was stopped in the 17th (run record *full-4*). On
-*full-11*, whose global route had no overflow, the 20 iterations took 1 hour 54 minutes and
-ended at 112; on *full-12* they took 1 hour 17 minutes and ended at 63, 61 of them at the
-pins of a cluster of ``a222oi_1`` cells at row A's south-west mouth. On *full-14*, the same
-global route with the cap at 40, the first 20 iterations repeated *full-12*'s counts one for
-one, the 21st took the mouth from 63 to 7, and the 28th ended with none, in 1 hour 27 minutes;
-sign-off's routing, DRC and LVS checks pass on that layout.
+Detailed routing is capped at 40 iterations, so that a route that does not converge still ends
+with a database and its report; the router stops by itself when no violation is left. On
+*full-14* it ended with none after 28 iterations in 1 hour 27 minutes, the last violations at
+the pins of a cluster of ``a222oi_1`` cells at row A's south-west mouth, and sign-off's routing,
+DRC and LVS checks pass on that layout. On the present design's global route the first
+iteration ends with 113,445 violations and the sixth with 5,740, the first iteration using 11 of
+the 12 threads for 16 minutes (*full-17*); no route of the present design has finished.
 
 The ECO stage (``make eco``) works on the routed layout with extracted parasitics, in three
 sessions of one mode each, because the resizer saw only one mode's violations with both loaded. The
@@ -304,14 +288,12 @@ shift slack of the result. Its database is the final stage's source. The skew
 step reads every domain's sinks at the slow corner; where some arrive earlier than the latest
 less 0.7 ns, it finds the highest buffer whose sinks are all that early and steps it down one
 size at a time until they lie 0.1 ns inside the limit. On *full-14*'s route that is one
-``clkbuf_16`` below a CAN queue entry's clock gate, stepped to ``clkbuf_4``: its twelve registers
-move from 2.722 to 2.766 ns to 2.800 ns and later at ss, and clk_core's skew from 0.745 to
-0.667 ns (*eco-4*). The route session strips the nets on reset and set pins from the start,
+``clkbuf_16`` below a CAN queue entry's clock gate, stepped to ``clkbuf_4`` (*eco-4*). The route session strips the nets on reset and set pins from the start,
 because the router stops with ``DRT-1231`` on ``RESET_B`` pins in any session on a routed
 layout, even with nothing changed (*full-14*), and routes up to 40 iterations; if violations are
 left, the nets in their markers that still had old wires lose them and the route starts again.
 Antenna and slew repair are not in the stage: with a diode on each antenna net the route stayed
-at about 545 violations (675 on *full-11*, *route-13*), ``repair_design`` put a ``clkbuf_1`` on a
+at about 545 violations, ``repair_design`` put a ``clkbuf_1`` on a
 net that routed at 0.18 pF and cost a path 0.77 ns, and buffers beside the slow nets' drivers left
 12 shorts at the ``a222oi_1`` cluster (*eco-4*).
 

@@ -805,59 +805,24 @@ fit into the difference. The count is rounded down so that no branch ends up lat
 Smaller branches are delayed as well, because a few sparse zones in the north hold little more
 than SRAM clock pins. The block is routed again after each of the two rounds.
 
-The figures below were taken on the global route's estimates of *b4*'s placement (run record
-*cts-3*).
+On the present design the last balance round reads clk_core's registers at 2.832 to 3.546 ns
+at ss on the global route's estimates (median 3.201 ns). The latest branch,
+``clkzone_S1_8_net``, is 0.046 ns over the 3.5 ns limit there. Every branch of hub S1 arrives
+later after each round though none of them is delayed (``clkzone_S1_8_net`` at 3.289, 3.423 and
+3.536 ns), while the balance's own global routes report congestion; the cause has not been
+traced (run record *full-16*).
 
-.. list-table::
-   :header-rows: 1
+The routed and extracted figures come from the layout of *full-14*, which has the RTL before
+the receive packer change and the hubs within 2 um of the places that the trunk script now
+derives. The ECO stage steps the buffer below one CAN queue entry's clock gate down from
+``clkbuf_16`` to ``clkbuf_4``, which moves that gate's twelve registers, the earliest sinks,
+from 2.722 to 2.766 ns to 2.881 to 2.925 ns at ss in a timing session before the route. On the
+routed and extracted result ``scripts/clock_tree_check.tcl`` then reads clk_core at 2.800 to
+3.467 ns at ss, 0.667 ns of skew, 0.033 ns inside the limit (*eco-4*). On that layout before the
+ECO, sign-off's clocks check passes, with the worst clock pin at 115.73 ps at tt and clk_core's
+port registers at most 0.178 ns from their mean at ss (*full-14*).
 
-   * - ``clk_core`` sinks
-     - Arrival (min / median / max, ns)
-     - Skew (ns)
-   * - registers at ss after the trees
-     - 2.77 / 3.05 / 3.31
-     - 0.54
-   * - registers at ss after the global route stage
-     - 2.84 / 3.09 / 3.35
-     - 0.51
-   * - SRAM clock pins at ss after the trees
-     - 2.79 to 3.22
-     -
-   * - all sinks at tt after the trees
-     - 1.58 to 1.90
-     - 0.32
-   * - all sinks at ff after the trees
-     - 1.03 to 1.21
-     - 0.19
-
-The latest register is thus 0.15 to 0.19 ns inside the 3.5 ns limit, and the skew 0.16 to 0.19 ns
-inside 0.7 ns. Two global routes of the same database differ by about 0.07 ns. No clock pin is over
-150 ps of slew at tt (the worst is 138 ps).
-
-The layout of run *full-8* has this tree routed and extracted. There
-``scripts/clock_tree_check.tcl`` reads its registers and SRAM clock pins at 2.724 to 3.369 ns
-with 0.645 ns of skew at ss in both modes, 1.495 to 1.883 ns at tt and 0.980 to 1.229 ns at ff.
-The latest sink is 0.13 ns inside 3.5 ns and the skew 0.055 ns inside 0.7 ns. No clk_core pin
-is over 150 ps of slew at tt. Sign-off's clocks check fails on that layout only on three clk_can
-pins (155 ps at tt) behind the tree builder's tree; on *full-7* it passed, with the worst clock
-pin at 119 ps and clk_core's port registers at most 0.237 ns from their mean at ss. On *full-9*,
-whose tree stage gives such sinks a clone of their leaf buffer, the clocks check passes (worst
-clock pin 118 ps at tt), but clk_core's skew at ss reads 0.708 ns, 0.008 ns over the limit,
-because the routed net of one gated branch (place 10 of the release list) grew from 184 to
-319 fF. On *full-10*, whose tree stage also splits each branch that feeds a clone, both pass:
-the worst clock pin is 118.6 ps at tt, the port registers are at most 0.269 ns from their mean
-on clk_core at ss, and the project's check reads 0.623 ns of skew on clk_core and 0.550 ns on
-clk_can at ss, the latest clk_core sink at 3.306 ns, 0.19 ns inside 3.5 ns. On *full-11*, the
-same tree under a global route that leaves no overflow, the clocks check still passes (118.65 ps
-at tt, port registers at most 0.198 ns from their mean on clk_core at ss), but clk_core's skew
-at ss reads 0.740 ns, over the 0.7 ns limit, where some clock wires go round the full tiles
-beside row A; the latest sink comes at 3.479 ns. *full-12*, the same tree again, reads 0.745 ns
-(2.722 to 3.467 ns) with the clocks check passing (115.73 ps at tt, port registers at most
-0.178 ns from their mean on clk_core at ss), and so does *full-14*, which has the same global route. The ECO stage then steps the buffer
-below one CAN queue entry's clock gate down from ``clkbuf_16`` to ``clkbuf_4``, which moves that
-gate's twelve registers, the earliest sinks, from 2.722 to 2.766 ns to 2.881 to 2.925 ns at ss
-in a timing session before the route; on the routed and extracted result clk_core reads 2.800 to
-3.467 ns, 0.667 ns of skew, 0.033 ns inside the limit (*eco-4*). The stage stops with an error on a floorplan that the trunk cannot serve: other than three
+The tree stage stops with an error on a floorplan that the trunk cannot serve: other than three
 macro rows of 4, 3 and 3 macros, a ``clk_core`` pin that is not on the east edge in channel AB, a
 hub or express buffer that would fall outside the core or within 6 um of a macro, or a sink that
 no hub takes (``clock tree: no hub for band N``).
