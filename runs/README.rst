@@ -659,6 +659,17 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 1,238 router violations after 10 iterations (not finished)
      - 70,900 after global route
      - 30.6% after global route
+   * - ``full-17``
+     - 05d3a3c
+     - the present design again from a clean checkout on a new machine, from synthesis, with the
+       global route stage timed step by step; detailed route in its 15th iteration at landing
+     - -2.477 at global route
+     - -254
+     - met, +0.054 at ff at global route
+     - 0 after every route of the stage
+     - 131 router violations after 14 iterations (not finished)
+     - 70,900 after global route
+     - 30.6% after global route
 
 The placement of commit fce4643, the flow of the test command, repeats ``place-4`` figure for
 figure (58,723 cells, 43.6%, clk_core -0.179 ns), and the scan shift simulation passes on it:
@@ -780,6 +791,9 @@ Records
 - ``full-15.rst``: the release candidate with the ECO in the chain, and its lost results
 - ``full-16.rst``: the packer change and the derived trunk from synthesis, stopped in detailed
   route at landing
+- ``full-17.rst``: the present design from a clean checkout on a new machine, the global route
+  stage's steps timed (the first setup repair 46 of its 104 minutes), stopped in detailed route
+  at landing
 - ``bench-2.rst``: receive-clock stops at a frame's first byte and just after its end, and the
   packer's busy flag
 - ``mutants-1.rst``: the mutant check on the RTL as Yosys reads it
