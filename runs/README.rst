@@ -662,12 +662,13 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
    * - ``full-17``
      - 05d3a3c
      - the present design again from a clean checkout on a new machine, from synthesis, with the
-       global route stage timed step by step; detailed route in its 15th iteration at landing
+       global route stage timed step by step; detailed route restarted from its global route
+       database in a second session and finished; ECO route at 203 violations at landing
      - -2.477 at global route
      - -254
      - met, +0.054 at ff at global route
      - 0 after every route of the stage
-     - 131 router violations after 14 iterations (not finished)
+     - no router violation after 29 iterations; the ECO's route not finished
      - 70,900 after global route
      - 30.6% after global route
 
@@ -792,8 +793,9 @@ Records
 - ``full-16.rst``: the packer change and the derived trunk from synthesis, stopped in detailed
   route at landing
 - ``full-17.rst``: the present design from a clean checkout on a new machine, the global route
-  stage's steps timed (the first setup repair 46 of its 104 minutes), stopped in detailed route
-  at landing
+  stage's steps timed (the first setup repair 46 of its 104 minutes), routed with no violation
+  in 29 iterations; the routed clock tree misses clk_core's insertion and skew at ss (3.806 ns,
+  1.073 ns); the ECO stage's route unfinished at landing
 - ``bench-2.rst``: receive-clock stops at a frame's first byte and just after its end, and the
   packer's busy flag
 - ``mutants-1.rst``: the mutant check on the RTL as Yosys reads it

@@ -1,5 +1,5 @@
-full-17: the present design from a clean checkout on a new machine, in detailed route at landing
-================================================================================================
+full-17: the present design from a clean checkout, routed with no violation; its ECO route unfinished at landing
+================================================================================================================
 
 ``full-17`` builds the present design again from a clean checkout, because the machine that held
 ``full-16``'s build was replaced and its global route database went with it. It also times the
@@ -97,7 +97,12 @@ after the tree stage's repair on placement's estimates; where those nets run was
 Detailed route
 --------------
 
-Pin access took 4 minutes. The route started at 09:18 with the cap of 40 iterations:
+Pin access took 4 minutes. The route started at 09:18 with the cap of 40 iterations and was
+stopped by the end of that session in its 15th iteration. The next session restarted ``make
+final`` in the same clone at 13:36 (documents pulled to 9c0c9bb); make reported every stage to
+the global route unchanged, so the route started again from the same global route database,
+and its first iteration began at 13:44. Counts, with the minutes of the first session for
+iterations 0 to 13 and of the second from 14 on:
 
 ::
 
@@ -105,25 +110,113 @@ Pin access took 4 minutes. The route started at 09:18 with the cap of 40 iterati
    violations  113,445  77,440  73,873  23,972  10,496  5,740  3,534  2,248  1,574  1,238
    minutes     16.3     17.9    15.7    20.0    10.8    7.6    5.0    4.2    7.3    10.9
 
-   iteration   10     11     12     13
-   violations  553    256    166    131
-   minutes     10.7   11.1   12.2   9.3
+   iteration   10     11     12     13    14    15    16    17    18    19    20
+   violations  553    256    166    131   127   82    73    73    50    50    50
+   minutes     10.7   11.1   12.2   9.3   9.0   7.9   2.8   3.1   1.2   1.7   1.8
 
-Iterations 0 to 9 repeat ``full-16``'s counts. The first iteration used 3 hours 2 minutes of
-processor time in 16 minutes, 11 of the 12 threads busy all along. From the tenth on, an
-iteration keeps few workers busy: the twelfth used 17 minutes of processor time in 12 minutes,
-so those iterations are bound by the few regions where markers are left, not by the number of
-cores. The project landed with the route in its 15th iteration and 131 violations after
-the 14th. On ``full-14``'s global route of the RTL before the packer change, 28 iterations took
-1 hour 27 minutes in all on the machine of that time, and the iterations from 63 violations down
-took about 2 minutes each.
+   iteration   21    22    23    24    25    26    27    28
+   violations  5     5     5     5     5     4     4     0
+   minutes     7.0   0.2   0.7   0.3   1.7   0.2   0.1   4.9
+
+Iterations 0 to 13 of the second session repeat the first's counts, and 0 to 9 repeat
+``full-16``'s. ``[INFO DRT-0198] Complete detail routing.`` after iteration 28, at 17:07: no
+violation, 3 hours 23 minutes and 20 hours 52 minutes of processor time for the 29 iterations,
+7.36 m of wire and 768,824 vias. The first iteration kept 11 of the 12 threads busy; from the
+tenth on an iteration keeps few workers busy (the twelfth used 17 minutes of processor time in
+12 minutes), so those iterations are bound by the few regions where markers are left. The 21st,
+a "stubborn tiles" iteration of the router's own schedule, took 50 to 5, as it took 63 to 7 on
+``full-14``. The router's antenna check finds 235 nets (287 pins).
+
+The routed layout
+-----------------
+
+.. image:: ../doc/images/layout_route_full17.png
+   :width: 600
+   :alt: full-17's routed layout at the route stage, before the ECO stage
+
+The picture is the route stage's database, drawn by ``scripts/layout_picture.py`` from a DEF
+that ``write_def`` wrote in an OpenROAD session of its own (``read_db`` of ``5_route.odb``); make
+has no target for the route stage's picture, since ``make picture-routed`` draws the final one.
+
+The ECO stage's first session extracted the routed layout at each corner and timed it (the
+ECO's own timing with its extraction, not sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func
+     - ss_100C_1v60
+     - -2.589 (TNS -247.58, 455 endpoints)
+     - +0.332
+   * - func
+     - tt_025C_1v80
+     - +2.558
+     - +0.118
+   * - func
+     - ff_n40C_1v95
+     - +3.796
+     - +0.051
+   * - shift
+     - ss, tt, ff
+     - +11.817, +15.092, +16.329
+     - +0.332, +0.118, +0.051
+
+The shift step found no hold violation and changed nothing.
+
+The project's clock tree check (``scripts/clock_tree_check.tcl``, at 18:22, with
+``CLOCK_TREE_DB`` set to ``5_route.odb`` and ``CLOCK_TREE_SPEF`` to the ECO's three SPEF files
+of that database) ends ``CLOCK_TREE FAIL``, on clk_core at ss in both modes:
+
+::
+
+   clk_core  func   ss_100C_1v60   13027   2.734   3.134   3.806   1.073  FAIL: insertion over 3.5
+      at g_can_rx[3].u_can_rx.first_word[12]_reg/CLK; skew over 0.7
+      (u_buffer.g_can[5].u_queue.g_entry[0].value[12]_reg/CLK to g_can_rx[3].u_can_rx.first_word[12]_reg/CLK)
+   clk_core  func   tt_025C_1v80   13027   1.508   1.748   2.164   0.657  ok
+   clk_core  func   ff_n40C_1v95   13027   0.994   1.148   1.404   0.410  ok
+   clk_fab   func   ss_100C_1v60     275   3.079   3.398   3.708   0.629  ok
+   clk_can   func   ss_100C_1v60    2664   2.189   2.514   2.677   0.488  ok
+
+The other clocks pass at every corner (rx_clk0 0.035 ns and rx_clk1 0.081 ns of skew at ss). The
+tree stage's estimates had put the latest register at 3.546 ns; on the extraction it arrives at
+3.806 ns, a CAN receive register, while the mean is 3.134 ns. ``full-14``'s tree read 2.722 to
+3.467 ns at ss. How many registers lie over 3.5 ns, and which trunk branch carries them, was
+not read. The router's antenna check finds 235 nets (287 pins), against 246 on ``full-14``.
+
+The ECO stage
+-------------
+
+``make final`` went on into the ECO stage at 17:08. The shift step ended at 17:12. In the
+functional step the skew step read clk_core's latest sink at 3.806 ns and 6,354 sinks earlier
+than 3.106 ns, and stepped down 330 buffers, which took its skew on the extraction to 0.954 ns
+(estimate for the resized buffers); the other clocks had no early sink. The step only slows
+early subtrees and does not look at insertion delay, so here, with one late outlier, it slowed
+half of the tree and left the latest sink where it was. Setup at ss then read -2.620 ns on 513
+endpoints (-2.589 ns on 455 before), and the hold repair found 157 endpoints, worst -0.009 ns at
+ff, and inserted 11 hold buffers. The step added 140 cells, resized 330 and left 743 nets without
+wires, and its route session (with the 318 nets on reset and set pins stripped against
+``DRT-1231``) started at 17:21:
+
+::
+
+   iteration   0 ... 13 of the first route attempt
+   violations  7,529 at the first, 203 after the 14th (18:25)
+
+The project landed with that route still running, on few workers, and the count falling by a few
+violations an iteration.
 
 What was not run
 ----------------
 
-The rest of the detailed route, the ECO stage, the final stage, the hand-off views, sign-off,
-the release run and the project's own checks on the layout. From synthesis to the end of the
-global route the pass took 2 hours 31 minutes, and the detailed route's first fourteen
-iterations took 2 hours 45 minutes with 131 violations left, so the pass does not reach a routed
-layout within one working session on this machine, and a replaced machine loses whatever a
-session's pass has built. This run gives no routed, extracted or signed-off figure.
+The rest of the ECO stage, the final stage and its GDS, the hand-off views, ``make
+power-sources``, sign-off, the release run and the project's own checks on the layout (scan
+trace, clock tree check on the final database, shift capture proof, floorplan check). Of the own
+checks, ``make xcheck`` (four-state run on the RTL and on ``1_synth.v``: ``XCHECK PASS`` both) and
+``make proof`` (``DONE (PASS, rc=0)``, k-induction) ran at 13:40 beside the route. From
+synthesis to the end of the global route the pass takes 2 hours 31 minutes on this machine and
+the detailed route 3 hours 23 minutes, so with the ECO stage and sign-off the pass is longer
+than a working session. This run gives no final, signed-off figure.
