@@ -231,7 +231,10 @@ puts ``clkbuf_2`` buffers (about 0.22 ns each at ss) ahead of every branch whose
 0.15 ns or more before the latest, as many as fit and rounded down, in two rounds. On the present
 design the registers then arrive at 2.832 to 3.546 ns at ss on the global route's estimates, the
 latest branch (``clkzone_S1_8_net``, below hub S1) 0.046 ns over 3.5 ns; hub S1's branches arrive
-later after each round though none of them is delayed, a cause not yet traced (*full-16*).
+later after each round though none of them is delayed, a cause not yet traced (*full-16*). On
+the routed layout's extraction the check below reads them at 2.734 to 3.806 ns at ss, 1.073 ns
+of skew, the latest a CAN receive register, ``g_can_rx[3].u_can_rx.first_word[12]_reg``, while
+the mean is 3.134 ns; tt, ff and the other clocks pass (*full-17*).
 
 Insertion delay must stay within 3.5 ns on ``clk_core`` and 4.0 ns on the other clocks, and skew
 within 0.7 ns in every domain. ``scripts/clock_tree_check.tcl`` measures both over every sink,
@@ -239,8 +242,8 @@ macro clock pins included, at each corner and mode, on the extracted parasitics 
 layout.
 
 The tree stage splits each branch that feeds a leaf clone, so that a second driver takes its far
-half; with clones on one branch net its other leaves came 0.2 ns later (*cts-5*). The routed and
-extracted figures come from the layout of *full-14* (the RTL before the receive packer change,
+half; with clones on one branch net its other leaves came 0.2 ns later (*cts-5*). The ECO
+figures below come from the layout of *full-14* (the RTL before the receive packer change,
 the hubs within 2 um of the places derived now). There the check reads clk_core at 2.722 to
 3.467 ns at ss, 0.745 ns of skew, where some clock wires go round the full tiles beside row A;
 the ECO stage's skew step (below) takes it to 2.800 to 3.467 ns, 0.667 ns, and the check then
@@ -276,9 +279,9 @@ Detailed routing is capped at 40 iterations, so that a route that does not conve
 with a database and its report; the router stops by itself when no violation is left. On
 *full-14* it ended with none after 28 iterations in 1 hour 27 minutes, the last violations at
 the pins of a cluster of ``a222oi_1`` cells at row A's south-west mouth, and sign-off's routing,
-DRC and LVS checks pass on that layout. On the present design's global route the first
-iteration ends with 113,445 violations and the sixth with 5,740, the first iteration using 11 of
-the 12 threads for 16 minutes (*full-17*); no route of the present design has finished.
+DRC and LVS checks pass on that layout. On the present design it ends with none after 29
+iterations in 3 hours 23 minutes: the first ends with 113,445 violations, using 11 of the 12
+threads for 16 minutes, and from the tenth on few workers are busy (*full-17*).
 
 The ECO stage (``make eco``) works on the routed layout with extracted parasitics, in three
 sessions of one mode each, because the resizer saw only one mode's violations with both loaded. The
@@ -288,7 +291,10 @@ shift slack of the result. Its database is the final stage's source. The skew
 step reads every domain's sinks at the slow corner; where some arrive earlier than the latest
 less 0.7 ns, it finds the highest buffer whose sinks are all that early and steps it down one
 size at a time until they lie 0.1 ns inside the limit. On *full-14*'s route that is one
-``clkbuf_16`` below a CAN queue entry's clock gate, stepped to ``clkbuf_4`` (*eco-4*). The route session strips the nets on reset and set pins from the start,
+``clkbuf_16`` below a CAN queue entry's clock gate, stepped to ``clkbuf_4`` (*eco-4*). The step
+never speeds a late sink and does not look at insertion delay: on the present design's route,
+with one register at 3.806 ns, it stepped down 330 buffers above 6,354 early sinks for 0.954 ns
+of skew, and setup at ss fell from -2.589 to -2.620 ns (*full-17*). The route session strips the nets on reset and set pins from the start,
 because the router stops with ``DRT-1231`` on ``RESET_B`` pins in any session on a routed
 layout, even with nothing changed (*full-14*), and routes up to 40 iterations; if violations are
 left, the nets in their markers that still had old wires lose them and the route starts again.

@@ -810,9 +810,12 @@ at ss on the global route's estimates (median 3.201 ns). The latest branch,
 ``clkzone_S1_8_net``, is 0.046 ns over the 3.5 ns limit there. Every branch of hub S1 arrives
 later after each round though none of them is delayed (``clkzone_S1_8_net`` at 3.289, 3.423 and
 3.536 ns), while the balance's own global routes report congestion; the cause has not been
-traced (run record *full-16*).
+traced (run record *full-16*). On the present design's routed and extracted layout
+``scripts/clock_tree_check.tcl`` reads clk_core at 2.734 to 3.806 ns at ss, 1.073 ns of skew,
+the latest a CAN receive register, so both limits are missed at ss; tt and ff pass (run record
+*full-17*).
 
-The routed and extracted figures come from the layout of *full-14*, which has the RTL before
+The ECO figures come from the layout of *full-14*, which has the RTL before
 the receive packer change and the hubs within 2 um of the places that the trunk script now
 derives. The ECO stage steps the buffer below one CAN queue entry's clock gate down from
 ``clkbuf_16`` to ``clkbuf_4``, which moves that gate's twelve registers, the earliest sinks,
