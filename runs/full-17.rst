@@ -184,8 +184,19 @@ of that database) ends ``CLOCK_TREE FAIL``, on clk_core at ss in both modes:
 The other clocks pass at every corner (rx_clk0 0.035 ns and rx_clk1 0.081 ns of skew at ss). The
 tree stage's estimates had put the latest register at 3.546 ns; on the extraction it arrives at
 3.806 ns, a CAN receive register, while the mean is 3.134 ns. ``full-14``'s tree read 2.722 to
-3.467 ns at ss. How many registers lie over 3.5 ns, and which trunk branch carries them, was
-not read. The router's antenna check finds 235 nets (287 pins), against 246 on ``full-14``.
+3.467 ns at ss.
+
+A timing session of its own on the same database, ss library and SPEF with the functional
+constraints (at 18:27) read every clk_core register's clock arrival and walked the drivers up
+from the late ones. 685 of the 13,027 registers arrive later than 3.5 ns, and every one of them
+hangs below one of hub S1's eleven zone buffers (``clkzone_S1_1`` to ``clkzone_S1_11``, 16 to 96
+late registers each). Those ``clkbuf_16`` stand together at x 641 to 654 um, y 345 to 367 um in
+the south band, and are driven straight from ``clkexpress_XS1`` at (1,404, 974) um in channel
+AB: XS1's output arrives at 1.833 ns and the zone buffers' outputs at 3.162 to 3.285 ns, so that
+one stage, across row A, costs 1.33 to 1.45 ns at ss. Below them the latest leaf,
+``clkleaf_1138_clk_core`` at (1,027, 180) um, adds 0.52 ns to ``clkzone_S1_8``'s output. This is
+the branch that the tree stage's balance already read late (``clkzone_S1_8_net`` at 3.536 ns,
+*full-16*); a change to the trunk or the hub's place was not tried in this run. The router's antenna check finds 235 nets (287 pins), against 246 on ``full-14``.
 
 The ECO stage
 -------------
