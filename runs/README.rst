@@ -663,7 +663,7 @@ share of the core area that the macros leave free, measured by ``flow/report.tcl
      - 05d3a3c
      - the present design again from a clean checkout on a new machine, from synthesis, with the
        global route stage timed step by step; detailed route restarted from its global route
-       database in a second session and finished; ECO route at 203 violations at landing
+       database in a second session and finished; ECO route stopped at 202 violations
      - -2.477 at global route
      - -254
      - met, +0.054 at ff at global route
@@ -795,7 +795,7 @@ Records
 - ``full-17.rst``: the present design from a clean checkout on a new machine, the global route
   stage's steps timed (the first setup repair 46 of its 104 minutes), routed with no violation
   in 29 iterations; the routed clock tree misses clk_core's insertion and skew at ss (3.806 ns,
-  1.073 ns); the ECO stage's route unfinished at landing
+  1.073 ns), all 685 late registers below hub S1; the ECO stage's route stopped at 202 violations
 - ``bench-2.rst``: receive-clock stops at a frame's first byte and just after its end, and the
   packer's busy flag
 - ``mutants-1.rst``: the mutant check on the RTL as Yosys reads it

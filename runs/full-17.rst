@@ -1,5 +1,5 @@
-full-17: the present design from a clean checkout, routed with no violation; its ECO route unfinished at landing
-================================================================================================================
+full-17: the present design from a clean checkout, routed with no violation; its ECO route stopped at 202 violations
+====================================================================================================================
 
 ``full-17`` builds the present design again from a clean checkout, because the machine that held
 ``full-16``'s build was replaced and its global route database went with it. It also times the
@@ -214,16 +214,17 @@ wires, and its route session (with the 318 nets on reset and set pins stripped a
 
 ::
 
-   iteration   0 ... 13 of the first route attempt
-   violations  7,529 at the first, 203 after the 14th (18:25)
+   iteration   0      1      2    3    4    5    6    7    8    9    10   11   12   13   14
+   violations  7,529  1,070  851  327  288  252  239  230  220  218  209  204  203  203  202
 
-The project landed with that route still running, on few workers, and the count falling by a few
-violations an iteration.
+The count fell by one or two an iteration from the twelfth on, and the route was stopped at
+18:55, in its 16th iteration, as not converging within the session; the ECO stage wrote no
+database. Where the 202 markers lie was not read.
 
 What was not run
 ----------------
 
-The rest of the ECO stage, the final stage and its GDS, the hand-off views, ``make
+The ECO stage's route to its end, the final stage and its GDS, the hand-off views, ``make
 power-sources``, sign-off, the release run and the project's own checks on the layout (scan
 trace, clock tree check on the final database, shift capture proof, floorplan check). Of the own
 checks, ``make xcheck`` (four-state run on the RTL and on ``1_synth.v``: ``XCHECK PASS`` both) and
